@@ -210,17 +210,49 @@ model-test:
 bench: bench-top bench-core
 
 SIGNOFF_CORES ?= 8
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench-top:
 	signoff run signoff/fec_top.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/fec_top.bench
 
 bench-core:
 	signoff run signoff/fec_core.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/fec_core.bench
 
-# The test command of the README, which CI runs
-ci: model-test bench ci-flow
+# The test command of the README, which CI runs. The benches of both levels
+# and the partition's flow run side by side, each with a third of the cores.
+CI_SHARE ?= 5
+ci: model-test
+	$(MAKE) --no-print-directory -j3 bench-top bench-core ci-flow NUM_CORES=$(CI_SHARE) SIGNOFF_CORES=$(CI_SHARE)
 
 clean-core:
 	rm -rf $(BUILD)/fec_core
 clean-top:
 	rm -rf $(BUILD)/fec_top
+
+# Sign-off of both levels from a clean checkout: the back end of each level,
+# the command at each level, then the project's own checks on the final
+# netlists. Every step runs even when an earlier one fails, and the target
+# fails if any did.
+SIGNOFF_STEPS := signoff-core signoff-top signoff-flat check-floorplan-final gate-scan gate-standby gate-bist xreset ir-sum
+.PHONY: signoff signoff-core signoff-top signoff-flat check-floorplan-final
+signoff:
+	$(MAKE) --no-print-directory all
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+
+signoff-core:
+	signoff run signoff/fec_core.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/fec_core/signoff.log
+
+signoff-top:
+	signoff run signoff/fec_top.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/fec_top/signoff.log
+
+# flat timing on the routed netlists with sign-off's parasitics
+signoff-flat:
+	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final FLAT_SLACK_LIMIT=0
+
+check-floorplan-final:
+	$(MAKE) --no-print-directory check-floorplan CORE_PLACED=6_final.odb TOP_PLACED=6_final.odb
+
+# own checks, each in a file of its own
+-include $(sort $(wildcard mk/*.mk))

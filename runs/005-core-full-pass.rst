@@ -212,7 +212,9 @@ State at this record
 Detailed routing, fill and metal fill (``USE_FILL = 1``, fill cells only), the
 GDS, the views for the top and the sign-off run were started one after the
 other (``build/core_backend/chain.sh``, log ``build/flow/fec_core/chain.log``)
-and had not finished when this record was written. For that reason there are
+and had not finished when this record was written. Detailed routing was at
+80% of its first pass, with 5,779 violations, which is usual for a first pass
+and says nothing yet about the end. For that reason there are
 no figures here for detailed routing (DRC count), the final area, extracted
 timing or any sign-off check, and no picture of the routed partition.
 

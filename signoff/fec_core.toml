@@ -112,11 +112,11 @@ reason = "scan flops replace plain ones at the floorplan and the 8 chains are st
 # Taps from the chip's grid, three each for VDD (VDD_SW at the top) and VSS
 # on the north and south edges. The flow records them on the straps of the
 # current outline (build/flow/fec_core/power_sources.toml); these are from
-# the three-channel outline of 2,811.84 by 1,256.30 um.
+# the three-channel outline of 2,815.68 by 1,260.08 um.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 435.08, 1255.30], ["TopMetal1", 435.08, 1.00], ["TopMetal1", 1425.08, 1255.30], ["TopMetal1", 1425.08, 1.00], ["TopMetal1", 2325.08, 1255.30], ["TopMetal1", 2325.08, 1.00]]
-sources.VSS = [["TopMetal1", 480.08, 1255.30], ["TopMetal1", 480.08, 1.00], ["TopMetal1", 1380.08, 1255.30], ["TopMetal1", 1380.08, 1.00], ["TopMetal1", 2370.08, 1255.30], ["TopMetal1", 2370.08, 1.00]]
+sources.VDD = [["TopMetal1", 435.08, 1259.08], ["TopMetal1", 435.08, 1.00], ["TopMetal1", 1425.08, 1259.08], ["TopMetal1", 1425.08, 1.00], ["TopMetal1", 2325.08, 1259.08], ["TopMetal1", 2325.08, 1.00]]
+sources.VSS = [["TopMetal1", 480.08, 1259.08], ["TopMetal1", 480.08, 1.00], ["TopMetal1", 1380.08, 1259.08], ["TopMetal1", 1380.08, 1.00], ["TopMetal1", 2370.08, 1259.08], ["TopMetal1", 2370.08, 1.00]]
 
 # A whole field after a mid-field relock: the only run that reaches a field
 # boundary falling inside a byte batch. It takes about 10 s, so it stands

@@ -66,7 +66,7 @@ proc ungated {iterm} {
 # arrives early enough. Sign-off holds every register on a port path within
 # 0.5 ns of the mean, which bounds how early the branch may be.
 set block [ord::get_db_block]
-set early_lead 0.35e-9
+set early_lead 0.42e-9
 set buffer_delay 0.16e-9
 set mean [mean_register_arrival slow]
 
