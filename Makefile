@@ -220,7 +220,7 @@ bench-core:
 # The test command of the README, which CI runs. The benches of both levels
 # and the partition's flow run side by side, each with a third of the cores.
 CI_SHARE ?= 5
-ci: model-test
+ci: model-test xreset xreset-bad ir-sum-bad
 	$(MAKE) --no-print-directory -j3 bench-top bench-core ci-flow NUM_CORES=$(CI_SHARE) SIGNOFF_CORES=$(CI_SHARE)
 
 clean-core:
