@@ -123,7 +123,7 @@ reason = "an outside pin, the board's report of VDD_SW"
 # south edge. Their north taps land on the partition's straps and feed its
 # own analysis. The flow records them on the straps of the current outline
 # (build/flow/fec_top/power_sources.toml); these are from the three-channel
-# outline of 2,832.00 by 1,428.84 um.
+# outline of 2,835.84 by 1,432.62 um.
 [power]
 mode = "func"
 sources.VDD = [["TopMetal1", 377.66, 81.27], ["TopMetal1", 1097.66, 81.27], ["TopMetal1", 1727.66, 81.27], ["TopMetal1", 2447.66, 81.27]]

@@ -3,44 +3,7 @@
 source $::env(FLOW_LIB)/resource_sdc.tcl
 set_propagated_clock [all_clocks]
 
-# Clock arrival (s) of a rise at a register's clock pin, latest path, one corner
-proc clock_arrival {pin corner} {
-  set latest ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) } [$path tag] -> path_corner] || $path_corner ne $corner} continue
-    # unreached tags carry an infinite or undefined arrival
-    set arrival [$path arrival]
-    if {[catch {expr {abs($arrival) < 1e-6}} finite] || !$finite} continue
-    if {$latest eq "" || $arrival > $latest} {
-      set latest $arrival
-    }
-  }
-  $paths finish
-  return $latest
-}
-
-# Mean arrival over the registers, macros left out as sign-off leaves them out
-proc mean_register_arrival {corner} {
-  # arrivals exist only once the timer has searched
-  sta::worst_slack_cmd max
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} continue
-    set arrival [clock_arrival $pin $corner]
-    if {$arrival eq ""} continue
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-proc dbu_point {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source $::env(FLOW_LIB)/clock_arrival.tcl
 
 # A clock pin may move to the early branch only if buffers alone lie between
 # it and the clock port: a register behind a clock gate keeps its gate
@@ -59,13 +22,64 @@ proc ungated {iterm} {
   return 1
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# loads of a net, scan data inputs aside
+proc functional_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} { incr count }
+  }
+  return $count
+}
+
+# dec_* port registers at their output buffers. The budget leaves about
+# 0.5 ns from clock to pin, and a register left in the loop cluster needs a
+# rebuffer to reach the pin. The stage into these registers has over 6 ns of
+# slack, so the long wire goes there instead. Buffers between register and
+# output buffer that drive nothing else are removed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {![string match dec_* [$bterm getName]]} continue
+  set output [driver_of [$bterm getNet]]
+  if {$output eq ""} continue
+  set output_inst [$output getInst]
+  set net [[$output_inst findITerm A] getNet]
+  set driver [driver_of $net]
+  while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] \
+           && [functional_loads $net] == 1} {
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    [$output_inst findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    [$output_inst findITerm A] connect $upstream
+    set net $upstream
+    set driver [driver_of $net]
+  }
+  if {$driver eq "" || [functional_loads $net] != 1} {
+    puts "dec port [$bterm getName]: register not moved"
+    continue
+  }
+  set register [$driver getInst]
+  lassign [$output_inst getLocation] x y
+  $register setLocation [expr {$x - [[$register getMaster] getWidth]}] $y
+  $register setPlacementStatus PLACED
+  puts "dec port [$bterm getName]: [$register getName] moved to its output buffer"
+}
+estimate_parasitics -placement
+
 # Early branch for the port registers (design review R4). The dec_* budget
 # counts from the partition's clock pin, so dec_out's port register, ts_out's
 # output registers and the BIST status registers are taken off their leaves
 # and hung, at most eight a buffer, from the tree net nearest them that
 # arrives early enough. Sign-off holds every register on a port path within
 # 0.5 ns of the mean, which bounds how early the branch may be.
-set block [ord::get_db_block]
 set early_lead 0.42e-9
 set buffer_delay 0.16e-9
 set mean [mean_register_arrival slow]

@@ -47,5 +47,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/boundary.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/port_buffers.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
 
-# clock tree
+# Clock tree. The partition's budgets count from its clock pin, so its pin is
+# a plain sink and the strip's registers are balanced to it. Left to itself the
+# tree builder balances them to the partition's insertion delay from its
+# Liberty instead, 3 ns later (30 delay buffers). CTS_ARGS replaces the flow's
+# own arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -no_insertion_delay
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
