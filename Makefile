@@ -254,5 +254,13 @@ signoff-flat:
 check-floorplan-final:
 	$(MAKE) --no-print-directory check-floorplan CORE_PLACED=6_final.odb TOP_PLACED=6_final.odb
 
+# Outline that 53% utilization gives, from the routed areas of both levels
+.PHONY: outline-final
+outline-final:
+	$(foreach level,fec_core fec_top,AREA_ODB=$(call results,$(level))/6_final.odb AREA_OUT=$(BUILD)/$(level)/area.json \
+		openroad -exit -no_init scripts/layout_area.tcl > $(BUILD)/$(level)/area.log && ) true
+	$(PYTHON) scripts/outline_at_utilization.py $(BUILD)/fec_core/area.json $(BUILD)/fec_top/area.json \
+		| tee $(BUILD)/outline_final.txt
+
 # own checks, each in a file of its own
 -include $(sort $(wildcard mk/*.mk))

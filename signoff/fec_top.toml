@@ -3,6 +3,9 @@
 include = "signoff/fec_top.limits.toml"
 design = "design.json"
 
+# The chip divides aclk from clk with rising edges aligned
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/1_2_yosys.v"
 odb = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.odb"
@@ -112,6 +115,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the strip's clk and aclk chains (bits 8 and 9) are stitched by location after the first global placement; the RTL ties those scan_out bits low"
+
+# Both resets are asserted asynchronously and released through their own
+# two-stage synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_clk.u_sync.meta_q", "u_rst_clk.u_sync.q"]
+reason = "rst_n reaches only the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_rst_aclk.u_sync.meta_q", "u_rst_aclk.u_sync.q"]
+reason = "aresetn reaches only the aclk reset synchronizer"
+
+# Status bits of the fourth channel and of the two macros that three channels
+# leave out are tied low inside the partition, so its views have no arc for them
+[[crossing]]
+scheme = "static"
+from = ["u_core.chan_locked[3]", "u_core.bist_fail[9]", "u_core.bist_fail[10]"]
+reason = "constant outputs of the partition with NUM_CHANNELS = 3"
+
+# AXI4-Lite fields that the register map leaves out
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "only aligned word accesses are decoded, and no writable field lies above bit 5, so the low address bits, the upper data bits and their strobes are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every response is OKAY, as the interface states"
 
 # rail-good is the specification's asynchronous input
 [[crossing]]
