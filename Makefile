@@ -19,6 +19,11 @@ orfs = mkdir -p $(BUILD)/$(1) && \
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
+# the partition's final result: its ECO round (the base variant before the
+# ECO, for early views)
+CORE_VARIANT ?= eco
+core_final = $(BUILD)/fec_core/results/ihp-sg13g2/fec_core/$(CORE_VARIANT)
+
 # ORFS does not see a changed outline: when the derived outline differs from
 # the one that the level was floorplanned with, the floorplan and every later
 # stage are removed so that they are built again
@@ -45,7 +50,7 @@ LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 # floorplan, and the top needs the partition's views
 all:
 	$(MAKE) --no-print-directory core-synth top-netlist
-	$(MAKE) --no-print-directory core-floorplan core-place core-cts core-route core-finish core-abstract
+	$(MAKE) --no-print-directory core-floorplan core-place core-cts core-route core-finish core-eco core-abstract
 	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-finish
 
 # partition
@@ -76,12 +81,12 @@ ABSTRACT_CORNERS := slow fast typ
 ABSTRACT_STEM := $(or $(ABSTRACT_SOURCE),6_final)
 ABSTRACT_VIEWS := $(firstword $(subst _, ,$(ABSTRACT_STEM)))_views
 core-abstract:
-	cd $(call results,fec_core) && \
+	cd $(core_final) && \
 		sed '/^set_driving_cell .*\[get_ports {clk}\]$$/d' $(ABSTRACT_STEM).sdc > $(ABSTRACT_VIEWS).sdc && \
 		ln -sf $(ABSTRACT_STEM).odb $(ABSTRACT_VIEWS).odb && \
 		if [ -f $(ABSTRACT_STEM).spef ]; then ln -sf $(ABSTRACT_STEM).spef $(ABSTRACT_VIEWS).spef; fi
 	$(foreach corner,$(ABSTRACT_CORNERS),$(call orfs,fec_core,do-generate_abstract CORNERS=$(corner) \
-		ABSTRACT_SOURCE=$(ABSTRACT_VIEWS)) && ) true
+		ABSTRACT_SOURCE=$(ABSTRACT_VIEWS) FLOW_VARIANT=$(CORE_VARIANT)) && ) true
 
 # top: its netlist and count need no views of the partition, its database does
 top-netlist:
@@ -116,7 +121,7 @@ top-timing:
 # FLAT_SLACK_LIMIT=0 once the levels are routed.
 FLAT_STAGE ?= 3_place
 FLAT_TOP_ODB ?= $(call results,fec_top)/$(FLAT_STAGE).odb
-FLAT_CORE_ODB ?= $(call results,fec_core)/$(FLAT_STAGE).odb
+FLAT_CORE_ODB ?= $(if $(flat_placed),$(call results,fec_core),$(core_final))/$(FLAT_STAGE).odb
 FLAT_SLACK_LIMIT ?= -0.43
 FLAT_DIR := $(BUILD)/fec_top/flat
 flat_placed = $(filter 3_%,$(FLAT_STAGE))
@@ -153,9 +158,14 @@ flat-timing-bad: flat-inputs
 	grep -q "missing input .*fec_core_slow.spef" $(FLAT_DIR)/bad/missing_spef.log || { echo "not caught: missing SPEF"; exit 1; }
 	@echo "flat_timing.tcl failed both bad cases for their planted faults"
 
-# one timing ECO round on a routed level, written to its eco variant
+# One ECO round on the routed partition, timed with sign-off's extraction of
+# the routed run, written to the eco variant and finished there. The eco
+# variant is the partition's final result.
+ECO_SPEF := build/signoff_runs/fec_core.routed
 core-eco:
-	$(call orfs,fec_core,run RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco.tcl)
+	signoff run signoff/fec_core.toml --only parasitics -D variant=base --out $(ECO_SPEF)
+	$(call orfs,fec_core,run RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics)
+	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=eco)
 top-eco:
 	$(call orfs,fec_top,run RUN_SCRIPT=$(CURDIR)/flow/fec_top/eco.tcl)
 
@@ -252,7 +262,7 @@ signoff-flat:
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final FLAT_SLACK_LIMIT=0
 
 check-floorplan-final:
-	$(MAKE) --no-print-directory check-floorplan CORE_PLACED=6_final.odb TOP_PLACED=6_final.odb
+	$(MAKE) --no-print-directory check-floorplan CORE_PLACED=../$(CORE_VARIANT)/6_final.odb TOP_PLACED=6_final.odb
 
 # Outline that 53% utilization gives, from the routed areas of both levels
 .PHONY: outline-final

@@ -91,7 +91,8 @@ Packet output
 -------------
 
 ``m_axis`` follows AXI4-Stream: TVALID, once high, stays high with stable TDATA,
-TLAST, TID and TUSER until TREADY is sampled high. Each packet is 188 beats:
+TLAST, TID and TUSER until TREADY is sampled high. While TVALID is low, TDATA,
+TLAST, TID and TUSER are zero. Each packet is 188 beats:
 0x47, then 187 bytes. Packets of different channels never interleave. TREADY
 may be low for any number of cycles; the rate at which packets can be taken
 without loss is given in the design specification ("Output order and

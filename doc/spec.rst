@@ -587,6 +587,18 @@ early branch of its tree, and the top's tree reaches the partition's clock pin
 within 500 ps of the strip's port registers. Hold on strip-to-partition paths is
 repaired inside the partition, whose minimum input delays carry the margin.
 
+The partition's tree came out at 2.85 ns of mean insertion at the slow corner,
+well above the 1.5 to 2 ns that the split assumed. Sign-off holds registers on
+port paths within 0.5 ns of the mean, so ``dec_out`` can launch no earlier than
+about 2.35 ns after the pin, which leaves about 0.55 ns for clock-to-output and
+the output buffer. The ``dec_*`` port registers are therefore placed at their
+output buffers, and the long wire moves to the stage into them, which has over
+6 ns of slack. At the top the tree builder must not balance the strip to the
+partition's insertion delay from its timing view, because the partition's
+budgets assume the strip launches near its pin. The gate ``u_core_cg`` drives
+the 0.19 pF clock pin through its own ``sg13g2_buf_16`` and is fed from the
+tree net that puts the pin at the strip's mean arrival.
+
 Test
 ====
 

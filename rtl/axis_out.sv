@@ -75,8 +75,9 @@ module axis_out
   assign skid_valid_idle = !main_load && (skid_valid_q || close_take);
   assign skid_valid_d = stream_take ? !main_load : skid_valid_idle;
 
-  // An empty main register loads whatever the clamped inputs carry, which keeps
-  // the port at zero in standby.
+  // An empty main register that takes no beat loads zero, so the port reads
+  // zero whenever TVALID is low. The partition's beat registers have no reset
+  // and come out of a power cycle unknown, and must not reach the port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       main_valid_q <= 1'b0;
@@ -85,7 +86,7 @@ module axis_out
     end else begin
       if (main_load) begin
         main_valid_q <= skid_valid_q || in_take;
-        main_beat_q <= skid_valid_q ? skid_beat_q : in_beat;
+        main_beat_q <= skid_valid_q ? skid_beat_q : (in_take ? in_beat : '0);
       end
       skid_valid_q <= skid_valid_d;
     end

@@ -6,10 +6,15 @@ design = "designs/fec_core.json"
 # 48,000 placed cells and nine SRAMs: every tool gets three times its time-out
 patience = 3
 
+# The final layout is the ECO round's (variant eco); variant base is the
+# routed run that the ECO starts from
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/1_2_yosys.v"
-odb = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/6_final.odb"
-gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/6_final.gds"
+odb = "build/flow/fec_core/results/ihp-sg13g2/fec_core/$variant/6_final.odb"
+gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/$variant/6_final.gds"
 
 # modes
 [[mode]]
@@ -91,6 +96,12 @@ input_ns = [-0.5, 11.0]
 output_ns = [-0.5, 11.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Port widths follow the four-channel plan with eleven macros
+[[allow]]
+what = "constant_output"
+names = ["chan_locked[3]", "bist_fail[9]", "bist_fail[10]"]
+reason = "with NUM_CHANNELS = 3 the fourth channel's lock bit and the FAIL bits of the two macros it would add are tied low"
 
 # SRAMs
 [[macro]]

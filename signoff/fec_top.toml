@@ -95,9 +95,9 @@ load_ff = 10
 # the partition, from its own run
 [[macro]]
 name = "fec_core"
-lef = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/fec_core.lef"
-gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/6_final.gds"
-lib = { slow = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/fec_core_slow.lib", fast = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/fec_core_fast.lib", typical = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/fec_core_typ.lib" }
+lef = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core.lef"
+gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/6_final.gds"
+lib = { slow = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_slow.lib", fast = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_fast.lib", typical = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_typ.lib" }
 
 # SRAMs inside the partition
 [[macro]]

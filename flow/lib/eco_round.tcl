@@ -1,59 +1,83 @@
-# One timing ECO round on the routed database. The frozen run stays as it is:
-# the result goes to the eco variant as 6_1_fill.odb, and 'make do-6_report
-# do-gds' there finishes it.
+# One timing and electrical ECO round on the routed database, timed with
+# sign-off's extraction. The routed run stays as it is: the result goes to
+# the eco variant as 6_1_fill.odb, and 'make do-6_report do-gds' there
+# finishes it. A level's eco.tcl may define eco_edits, which runs before the
+# repairs and returns the nets whose connections it changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set eco_dir [file normalize $::env(RESULTS_DIR)/../eco]
 file mkdir $eco_dir
 
-# parasitics from sign-off's extraction when there is one
-set spef_dir $::env(PROJECT_ROOT)/build/signoff/$::env(DESIGN_NAME)/parasitics
-if {[file exists $spef_dir/slow.spef]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef_dir/$corner.spef
+# sign-off's parasitics of the routed run, one file a corner
+set spef_dir $::env(ECO_SPEF_DIR)
+foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+  if {![file exists $spef_dir/$file]} {
+    error "ECO: no sign-off parasitics $spef_dir/$file"
   }
-} else {
-  estimate_parasitics -global_routing
+  read_spef -corner $corner $spef_dir/$file
 }
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# repair on a frozen placement: only new and resized cells may move
+set block [ord::get_db_block]
 set masters_before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
-repair_timing_helper -setup
-repair_timing_helper -hold
-foreach inst [[ord::get_db_block] getInsts] {
+
+set touched {}
+if {[llength [info procs eco_edits]]} {
+  set touched [eco_edits]
+}
+
+# electrical first, then setup and hold with the margins of the flow
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+report_worst_slack -max
+report_worst_slack -min
+
+# only new and resized cells may move
+foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 
-# reroute what moved
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
+# reroute every net whose pins changed
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set changed [expr {[lsearch -exact $touched [$net getName]] >= 0}]
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
     if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[[$iterm getInst] getMaster] getName]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      set changed 1
       break
     }
   }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
 }
+set added [llength [lmap inst [$block getInsts] { expr {[dict exists $masters_before [$inst getName]] ? [continue] : 1} }]]
+puts "ECO: $added cells added, $rerouted nets to reroute"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
