@@ -164,8 +164,8 @@ flat-timing-bad: flat-inputs
 ECO_SPEF := build/signoff_runs/fec_core.routed
 core-eco:
 	signoff run signoff/fec_core.toml --only parasitics -D variant=base --out $(ECO_SPEF)
-	$(call orfs,fec_core,run RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics)
-	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=eco)
+	$(call orfs,fec_core,run RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics ECO_VARIANT=$(CORE_VARIANT))
+	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=$(CORE_VARIANT))
 top-eco:
 	$(call orfs,fec_top,run RUN_SCRIPT=$(CURDIR)/flow/fec_top/eco.tcl)
 

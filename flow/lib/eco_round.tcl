@@ -6,7 +6,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-set eco_dir [file normalize $::env(RESULTS_DIR)/../eco]
+set eco_dir [file normalize $::env(RESULTS_DIR)/../$::env(ECO_VARIANT)]
 file mkdir $eco_dir
 
 # sign-off's parasitics of the routed run, one file a corner
@@ -77,7 +77,16 @@ set added [llength [lmap inst [$block getInsts] { expr {[dict exists $masters_be
 puts "ECO: $added cells added, $rerouted nets to reroute"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
+
+# Rerouted long nets can break the antenna rule again: diodes and another
+# detailed route, up to three times
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna_$round.log]
+  puts "ECO: antenna round $round, $violations nets over the rule"
+  if {$violations == 0} break
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
