@@ -4,10 +4,11 @@
 # 500 um the tree builder gives a compact gated group no branch buffers, so
 # the root of the group drives up to 32 leaf buffers, past the fanout limit
 # and the clock slew limit. The loads are split in groups of at most eight
-# by position, each behind a new sg13g2_buf_16 at its centre.
+# by position, and each further group gets a copy of the buffer beside the
+# first, on the same input net. New buffers at the groups' centres instead
+# left 20 port registers up to 0.75 ns after the mean.
 proc eco_edits {} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set touched {}
   set index 0
   foreach inst [$block getInsts] {
@@ -27,15 +28,15 @@ proc eco_edits {} {
     set points [lsort -integer -index $axis $points]
     set groups [expr {([llength $points] + 7) / 8}]
     set size [expr {([llength $points] + $groups - 1) / $groups}]
-    for {set first 0} {$first < [llength $points]} {incr first $size} {
+    set source [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    for {set first $size} {$first < [llength $points]} {incr first $size} {
       set group [lrange $points $first [expr {$first + $size - 1}]]
-      set buffer [odb::dbInst_create $block $master eco_clkbuf_$index]
+      set buffer [odb::dbInst_create $block [$inst getMaster] eco_clkbuf_$index]
       set branch [odb::dbNet_create $block eco_clknet_$index]
       $branch setSigType CLOCK
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $source
       [$buffer findITerm X] connect $branch
-      set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       foreach point $group {
@@ -46,8 +47,8 @@ proc eco_edits {} {
       lappend touched [$branch getName]
       incr index
     }
-    lappend touched [$net getName]
-    puts "ECO: [$inst getName] drove [llength $loads] clock loads, now $groups buffers"
+    lappend touched [$net getName] [$source getName]
+    puts "ECO: [$inst getName] drove [llength $loads] clock loads, now $groups copies"
   }
 
   # Registers left on a trunk net far from its buffer (up to 550 um, 0.4 ns

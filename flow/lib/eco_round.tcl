@@ -35,10 +35,13 @@ if {[llength [info procs eco_edits]]} {
   set touched [eco_edits]
 }
 
-# electrical first, then setup and hold with the margins of the flow
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+# Electrical first, then setup and hold. The margins cover what rerouting
+# the changed nets moves: a round with the flow's margins (0.05 ns, no slew or
+# capacitance margin) left sign-off with 14 pins over the capacitance limit,
+# -0.16 ns of setup on an SRAM read and -0.21 ns of hold on scan paths.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.2 -setup_margin 0.0
 report_worst_slack -max
 report_worst_slack -min
 
