@@ -37,11 +37,12 @@ if {[llength [info procs eco_edits]]} {
 
 # Electrical first, then setup and hold. The margins cover what rerouting
 # the changed nets moves: a round with the flow's margins (0.05 ns, no slew or
-# capacitance margin) left sign-off with 14 pins over the capacitance limit,
-# -0.16 ns of setup on an SRAM read and -0.21 ns of hold on scan paths.
+# capacitance margin) left sign-off with 14 pins over the capacitance limit
+# and -0.16 ns of setup on an SRAM read. A hold margin of 0.2 ns took 6,300
+# cells (7,529 endpoints under it).
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
-repair_timing -hold -hold_margin 0.2 -setup_margin 0.0
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 report_worst_slack -max
 report_worst_slack -min
 
