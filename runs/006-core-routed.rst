@@ -67,9 +67,17 @@ finish      5 m     -0.27                54,076 cells, 2.169 mm2 with SRAMs
 Sign-off of the routed run
 ==========================
 
+The run took 1 h 49 min, most of it in DRC. Verdict::
+
+    SIGNOFF FAIL fec_core (not signed off): 23 passed; failed: structure, slack,
+    clocks, electrical; open: mutants
+    figures: synth_cells=38737 core_area_um2=3.4554e+06 cell_area_um2=1.0274e+06
+    wire_length_um=2.4152e+06 power_mw=47.671 setup_slack_ns=-0.48642
+    hold_slack_ns=-0.27168 bench_msym_per_s=43.128 bench_decision_latency_cycles=5
+
 Passed: lock, design, size, crossings, equiv, bench, antenna, coverage,
 placement, parasitics, grid, corners, exceptions, constrained, sdc, routing,
-macros, power, gatesim, ir, lvs and rtl. IR drop is 0.43% on VDD and VSS
+macros, power, gatesim, ir, lvs, rtl and drc (no violation in any deck). IR drop is 0.43% on VDD and VSS
 against the partition's 1.2%. The mutant draw stays OPEN at 25 of 30 (its
 pending row).
 
@@ -106,5 +114,4 @@ Causes of the electrical misses:
 Not checked here
 ================
 
-The DRC check of this run had not finished when this record was written. The
-top was not signed off against these views (see record 008).
+The top was not signed off against these views (see record 008).
