@@ -49,9 +49,9 @@ LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 # Both levels in order: the outline needs both counts before the partition's
 # floorplan, and the top needs the partition's views
 all:
-	$(MAKE) --no-print-directory core-synth top-netlist
-	$(MAKE) --no-print-directory core-floorplan core-place core-cts core-route core-finish core-eco core-abstract
-	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-finish
+	$(MAKE) --no-print-directory -j1 core-synth top-netlist
+	$(MAKE) --no-print-directory -j1 core-floorplan core-place core-cts core-route core-finish core-eco core-abstract
+	$(MAKE) --no-print-directory -j1 top-synth top-floorplan top-place top-cts top-route top-finish
 
 # partition
 core-synth:
@@ -166,6 +166,7 @@ core-eco:
 	signoff run signoff/fec_core.toml --only parasitics -D variant=base --out $(ECO_SPEF)
 	$(call orfs,fec_core,run RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics ECO_VARIANT=$(CORE_VARIANT))
 	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=$(CORE_VARIANT))
+	cp $(core_final)/6_1_fill.sdc $(core_final)/6_final.sdc
 top-eco:
 	$(call orfs,fec_top,run RUN_SCRIPT=$(CURDIR)/flow/fec_top/eco.tcl)
 
@@ -201,9 +202,9 @@ check-floorplan-bad:
 # cells are on rows), its floorplan checks, and early sign-off on the placed
 # partition and on the top's netlist
 ci-flow:
-	$(MAKE) --no-print-directory core-synth top-netlist
-	$(MAKE) --no-print-directory core-floorplan core-place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad early
+	$(MAKE) --no-print-directory -j1 core-synth top-netlist
+	$(MAKE) --no-print-directory -j1 core-floorplan core-place
+	$(MAKE) --no-print-directory -j1 check-floorplan check-floorplan-bad early
 
 early:
 	signoff run signoff/fec_core.toml --early $(call results,fec_core)/3_place.odb
@@ -267,8 +268,10 @@ check-floorplan-final:
 # Outline that 53% utilization gives, from the routed areas of both levels
 .PHONY: outline-final
 outline-final:
-	$(foreach level,fec_core fec_top,AREA_ODB=$(call results,$(level))/6_final.odb AREA_OUT=$(BUILD)/$(level)/area.json \
-		openroad -exit -no_init scripts/layout_area.tcl > $(BUILD)/$(level)/area.log && ) true
+	AREA_ODB=$(core_final)/6_final.odb AREA_OUT=$(BUILD)/fec_core/area.json \
+		openroad -exit -no_init scripts/layout_area.tcl > $(BUILD)/fec_core/area.log
+	AREA_ODB=$(call results,fec_top)/6_final.odb AREA_OUT=$(BUILD)/fec_top/area.json \
+		openroad -exit -no_init scripts/layout_area.tcl > $(BUILD)/fec_top/area.log
 	$(PYTHON) scripts/outline_at_utilization.py $(BUILD)/fec_core/area.json $(BUILD)/fec_top/area.json \
 		| tee $(BUILD)/outline_final.txt
 

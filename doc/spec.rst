@@ -564,6 +564,35 @@ these points. Static drop is linear in current, so 2% at 1.25 times the peak
 workload is 1.6% at the peak workload; the partition takes 1.2% and the top
 0.4% on every rail.
 
+Outline from the first full pass
+--------------------------------
+
+The first full pass (run records 006 to 008) gives the areas after scan, the
+clock trees, timing repair and the ECO round. ``make outline-final`` reads them
+from both levels' final databases (``scripts/layout_area.tcl``) and sizes the
+outline as above (``scripts/outline_at_utilization.py``).
+
+=============================================  ==================================
+item                                           value
+=============================================  ==================================
+standard cells, both levels, fill aside        1,090,835 um2
+SRAMs (nine macros)                            1,141,417 um2
+used area                                      2,232,252 um2
+core at 53% (used area / 0.53)                 4,211,798 um2
+core outline, 2:1, on the site and row grid    2,903.04 x 1,451.52 um
+die outline (10.08 and 11.34 um margins)       2,923.20 x 1,474.20 um
+=============================================  ==================================
+
+The width is the square root of twice the core area, rounded up to two sites
+(0.96 um), and the height is half the width rounded up to whole rows
+(3.78 um). The first full pass was built on the outline from the first
+synthesis, 2,815.68 by 1,409.94 um of core (the die 2,835.84 by 1,432.62 um),
+which the used area fills to 56.2%. That outline assumed 15% of growth from
+the scan netlist to the routed one, and the routed standard cells came out 31%
+above the scan netlist (hold buffers on the boundary inputs, the tree, and the
+ECO round). The die of 2,923.20 by 1,474.20 um is the one proposed for the
+die-area limit.
+
 Port budgets
 ============
 

@@ -51,7 +51,18 @@ group, so the new buffers drove long wires, and 20 registers of
 0.5 ns for registers on port paths. Copies of the root buffer at its own
 position keep the wires as they were.
 
-Result
-======
+Final round
+===========
+
+From its log (``build/logs/core_eco5.log``): 46 clock buffers over the fanout
+limit (12 to 32 loads) got copies, two registers moved off trunk nets,
+``repair_design`` found 32 slew, 22 fanout and 27 capacitance misses and
+inserted 68 buffers, setup repair resized 9 cells for 70 endpoints, and hold
+repair inserted 333 buffers for 460 endpoints under the margin. In the
+round's own view (sign-off's parasitics for unchanged nets, none for new ones)
+setup ended at +0.11 ns and hold at +0.10 ns. 453 cells were added and 507
+nets rerouted. Antenna repair took three rounds (11 nets, then 2, then none;
+25 diodes), each with a detailed route. The round took 47 minutes on 8
+threads, most of it in the four detailed routes.
 
 See record 008 for the sign-off run on this layout.

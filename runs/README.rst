@@ -1,0 +1,21 @@
+===========
+Run records
+===========
+
+One record a run, numbered in order. Setup is read at the slow corner and
+hold at the worst corner. "flow" figures are the flow's own timing at that
+stage, "sign-off" figures come from ``signoff run`` with its extraction. The
+DRC count is detailed routing's own count unless the record gives sign-off's.
+
+=====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
+run    what                                  stage         setup WNS    setup TNS    hold WNS       overflow    DRC         area
+=====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
+001    first synthesis, 4 and 3 channels     synthesis     not timed    not timed    not timed      n/a         n/a         38,607 cells (3 channels)
+002    first floorplan and placement         placement     -5.66 ns     -72 ns       -0.60 ns       n/a         n/a         51.9% utilization
+003    partition placement                   placement     +0.50 ns     0            ideal clocks   n/a         n/a         loop cluster 58%
+004    top placement, flat timing            placement     +0.99 ns     0            -0.26 ns flat  n/a         n/a         flat setup +0.59 ns
+005    partition clock tree, global route    global route  -0.54 ns     -4.86 ns     -0.13 ns       0           not routed  not read
+006    partition routed, first sign-off      GDS           -0.49 ns     see record   -0.27 ns       0           0, sign-    1.027 mm2 cells, 2.169 mm2
+                                                           sign-off                  sign-off                   off clean   with SRAMs
+007    partition ECO round                   GDS           see 008      see 008      see 008        n/a         0           see 008
+=====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
