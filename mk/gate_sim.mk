@@ -4,7 +4,7 @@
 # from which the script writes Verilog into its own folder.
 
 GATE_DIR := build/gate_sim
-GATE_CORE_NETLIST ?= $(call results,fec_core)/6_final.v
+GATE_CORE_NETLIST ?= $(core_final)/6_final.v
 GATE_TOP_NETLIST ?= $(call results,fec_top)/6_final.v
 
 .PHONY: gate-sim gate-scan gate-scan-bad gate-standby gate-standby-bad gate-bist gate-bist-bad

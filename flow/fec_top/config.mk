@@ -47,6 +47,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/boundary.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/port_buffers.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
 
+# Electrical repair with margins: sign-off's slow corner carries 12% more
+# wire capacitance than the flow's, and a 1 mm net in u_pwr on a nand3_1 came
+# out at 2.78 ns of slew against 2.51 without them
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree. The partition's budgets count from its clock pin, so its pin is
 # a plain sink and the strip's registers are balanced to it. Left to itself the
 # tree builder balances them to the partition's insertion delay from its
