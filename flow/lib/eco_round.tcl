@@ -27,7 +27,12 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# Metal fill goes too, or rerouted nets short to it (360 shorts in sign-off),
+# and comes back once the routing is done
 remove_fillers
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
 global_route -start_incremental
 
 set touched {}
@@ -93,6 +98,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
+if {$::env(USE_FILL)} {
+  density_fill -rules $::env(FILL_CONFIG)
+}
 
 write_db $eco_dir/6_1_fill.odb
 write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
