@@ -71,7 +71,29 @@ if {$propagated} {
   set ::clock_tree_built 1
   read_parasitics
 }
+# The top's budgets count from the strip's registers alone, since sign-off
+# times the partition there by its views. In this flat session the
+# partition's registers would move the mean by its insertion delay (about
+# 3 ns), so they are left out of the mean that the top's SDC takes.
+rename source flat_source
+proc source {args} {
+  uplevel 1 [list flat_source {*}$args]
+  if {[string match */sdc.tcl [lindex $args end]] && [info commands ::clock_arrival::latencies_all] eq ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+        dict for {pin corners} $pins {
+          if {![string match u_core/* [sta::get_full_name $pin]]} { dict set found $clock $pin $corners }
+        }
+      }
+      return $found
+    }
+  }
+}
 read_sdc $top_sdc
+rename source {}
+rename flat_source source
 read_parasitics
 
 # test cases that break the design on purpose

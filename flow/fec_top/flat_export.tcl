@@ -26,8 +26,8 @@ foreach corner {slow fast} {
   file delete ${prefix}_$corner.spef
 }
 if {[info exists ::env(FLAT_SPEF_FROM)] && $::env(FLAT_SPEF_FROM) ne ""} {
-  foreach corner {slow fast} {
-    file link -symbolic ${prefix}_$corner.spef [file normalize $::env(FLAT_SPEF_FROM)/$corner.spef]
+  foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    file link -symbolic ${prefix}_$corner.spef [file normalize $::env(FLAT_SPEF_FROM)/$file.spef]
   }
 } else {
   estimate_parasitics -placement -spef_file $prefix.spef
