@@ -178,11 +178,13 @@ outline:
 CORE_PLACED ?= 3_place.odb
 TOP_PLACED ?= 3_place.odb
 check-floorplan:
+	status=0; \
 	$(PYTHON) scripts/check_floorplan.py --level fec_core --config flow/fec_core/config.mk \
-		--odb $(call results,fec_core)/$(CORE_PLACED) | tee $(BUILD)/fec_core/check_floorplan.log
+		--odb $(call results,fec_core)/$(CORE_PLACED) | tee $(BUILD)/fec_core/check_floorplan.log || status=1; \
 	$(if $(wildcard $(call results,fec_top)/$(TOP_PLACED)),$(PYTHON) scripts/check_floorplan.py --level fec_top \
 		--config flow/fec_top/config.mk --odb $(call results,fec_top)/$(TOP_PLACED) \
-		| tee $(BUILD)/fec_top/check_floorplan.log)
+		| tee $(BUILD)/fec_top/check_floorplan.log || status=1;) \
+	exit $$status
 
 # A placed partition that breaks the targets on purpose: the check must fail,
 # and on each of the faults that the case holds

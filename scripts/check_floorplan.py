@@ -128,7 +128,9 @@ def parse_statement(design, section, text):
         }
     elif section == "NETS":
         name = text.split()[1]
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+        # connections only: a routed DEF follows them with wires, whose points
+        # have the same form
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
     elif section == "SPECIALNETS":
         name = text.split()[1]
         for layer in re.findall(r"(?:\+ ROUTED|NEW) (\S+) \d+ (?:\+ \S+ \S+ )*\( \S+ \S+ \) \( \S+ \S+ \)", text):
