@@ -54,8 +54,10 @@ R1 to R10
      - Budgets against the partition's clock pin, port registers on an early
        branch, top tree within 500 ps of the strip's port registers, boundary
        hold repaired inside the partition.
-     - Flat timing script on placed netlists (run record 004, +0.59 ns);
-       routed netlists open.
+     - Flat timing script on placed netlists (run record 004, +0.59 ns) and
+       on the routed netlists with sign-off's parasitics (run record 008:
+       setup -0.062 ns at one SRAM read inside the partition, hold
+       +0.041 ns).
    * - R5
      - SRAM clock-to-output of 6.4 to 6.7 ns leaves 1.2 ns; any logic or long
        wire after a macro misses setup.
@@ -63,7 +65,8 @@ R1 to R10
      - Read-data capture registers at every macro's pins; pipelined BIST
        compare.
      - Placed timing of every SRAM read path (run record 003: +0.59 to
-       +0.92 ns).
+       +0.92 ns); after routing one read misses by 0.064 ns (run record 008,
+       pending).
    * - R6
      - Setting the clamps in mid-packet drops TVALID without a handshake and
        loses owed decisions.
@@ -75,14 +78,17 @@ R1 to R10
      - medium
      - ``test_mode`` holds the sequencer's outputs and bypasses reset
        synchronizers.
-     - Scan shift simulation of the final netlists (open).
+     - Scan shift simulation of the final netlists (run record 008: 10 top
+       chains and 8 partition chains, supply request and 339 reset nets
+       steady).
    * - R8
      - A rail-good that falls late is taken as a completed power cycle, so the
        clamps open on an unpowered partition.
      - medium
      - A wake needs a real low, a fresh rising edge and a settle count.
      - Bench run ``standby`` (late fall) and ``rail_fault`` (glitch);
-       power-cycle simulation of the final netlists (open).
+       power-cycle simulation of the final netlists with the partition
+       forced unknown, late fall and glitches (run record 008).
    * - R9
      - ``NUM_CHANNELS`` passed as an override to the hardened partition.
      - medium
@@ -122,8 +128,9 @@ Second review (S1 to S6)
      - high
      - Discard the first 10,608 output bytes of a channel after every reset,
        wake and relock; the first codeword starts at the next byte.
-     - Every bench run that checks packets; standby power-cycle simulation
-       (open).
+     - Every bench run that checks packets. The power-cycle simulation of the
+       final netlists carries no traffic, so the netlist half stays open (run
+       record 008).
    * - S3
      - A reset of ``clk`` alone leaves the sequencer in an undefined state, or
        takes a stale rail-good for a completed power cycle.
