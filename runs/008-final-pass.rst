@@ -69,6 +69,72 @@ Passed there: lock, design, size, structure, placement, antenna, grid,
 crossings, equiv, parasitics, coverage, corners, bench, exceptions,
 constrained, sdc, macros and power.
 
+The project's own checks on the final netlists
+==============================================
+
+All on the final layouts of this record (the partition's ECO layout after the
+new fill, the top after its second placement).
+
+================================  ===================================================================  ======
+check                             result                                                               twin
+================================  ===================================================================  ======
+flat timing, slow (``signoff-     FAIL: setup -0.062 ns, one endpoint (``u_core/u_cw/rd_data[26]``,    fails
+flat``)                           the partition's own SRAM-read miss)
+flat timing, fast                 PASS: hold +0.041 ns                                                 fails
+scan shift (``gate-scan``)        PASS: 10 top chains of 73 to 1,055 flops and 8 partition chains of   fails
+                                  1,054 to 1,055, lengths as traced in the netlist; ``pwr_switch_en``
+                                  and 339 reset nets steady (119 s)
+standby (``gate-standby``)        PASS: 3 power cycles with 54,353 partition nets unknown while off,   fails
+                                  late rail-good fall, 3- and 2-cycle glitches; outputs known, 57
+                                  clamps held, RUNNING after every wake (89 s)
+memory BIST (``gate-bist``)       PASS: DONE, all 9 macros' FAIL bits clear, 5,288 cycles (51 s)      fails
+four-state reset (``xreset``)     PASS on the frozen RTL (CI)                                          fails
+floorplan and scan, partition     FAIL: utilization 55.8% (window up to 54%), loop cluster region      fails
+(``check-floorplan-final``)       missing (removed before the tree by design, checked at placement);
+                                  every other item passes, 8 chains of 1,054 to 1,055
+floorplan and scan, top           PASS
+IR sum (``ir-sum``)               not run yet: it needs both final sign-off reports
+================================  ===================================================================  ======
+
+The flat timing script needed one fix for routed netlists: the top's SDC
+takes its budgets from the mean clock arrival at its own registers, and in a
+flat session the partition's 8,438 registers moved that mean by the
+partition's insertion delay, which put every symbol input 3 ns late
+(-2.04 ns). The script now leaves the partition's registers out of that mean,
+as sign-off does when it times the partition by its views. The floorplan
+check failed to read a routed DEF (wire points parsed as connections) and was
+fixed.
+
+Sign-off runs on the final layouts
+==================================
+
+Both runs were started at 15:35 (partition, ``-j 8``) and 15:40 (top,
+``-j 6``), after the partition's fill was redone. At this record's commit
+their timing, electrical and layout checks had finished; gatesim, mutants,
+DRC and (at the partition) LVS and IR were still running.
+
+Partition (``build/signoff/fec_core``): passed lock, design, size,
+structure, placement, antenna, bench, crossings, grid, equiv, parasitics,
+corners, coverage, macros, constrained, exceptions and sdc. Open on their
+pending rows: slack (setup -0.064 ns at one SRAM read; hold met at every
+corner, recovery met), electrical (12 slew and 2 capacitance pins) and clocks
+(one port register 0.514 ns before the mean, 11 clock pins over 150 ps at the
+typical corner).
+
+Top (``build/signoff/fec_top``): passed lock, size, structure, equiv,
+crossings, antenna, grid, placement, parasitics, corners, electrical, slack
+(worst setup +4.46 ns at the slow corner, worst hold +0.35 ns at the fast
+one, timed with the partition's views), design, routing, constrained, clocks,
+exceptions, sdc, macros, bench, rtl, coverage, power and ir (VDD 0.10%,
+VDD_SW 0.00%, VSS 0.08%, against the top's 0.4%). LVS stops at the partition
+("nothing shows that this macro is clean"), which waits for a passing run of
+the partition.
+
+The top's VDD_SW figure of 0.00% carries no current: at the top the partition
+is a macro without a power model, so the partition's current through the
+top's VDD_SW straps from the south taps is not counted at either level. The
+summed IR check inherits that gap.
+
 RTL freeze
 ==========
 
