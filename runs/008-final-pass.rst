@@ -93,7 +93,9 @@ floorplan and scan, partition     FAIL: utilization 55.8% (window up to 54%), lo
 (``check-floorplan-final``)       missing (removed before the tree by design, checked at placement);
                                   every other item passes, 8 chains of 1,054 to 1,055
 floorplan and scan, top           PASS
-IR sum (``ir-sum``)               not run yet: it needs both final sign-off reports
+IR sum (``ir-sum``)               not run: it reads both runs' report.json, written only at a run's   fails
+                                  end; summed by hand from the two runs' IR logs, VDD_SW 0.43%,
+                                  VSS 0.51%, VDD 0.10% against 1.6%
 ================================  ===================================================================  ======
 
 The flat timing script needed one fix for routed netlists: the top's SDC
@@ -110,12 +112,16 @@ Sign-off runs on the final layouts
 
 Both runs were started at 15:35 (partition, ``-j 8``) and 15:40 (top,
 ``-j 6``), after the partition's fill was redone. At this record's commit
-their timing, electrical and layout checks had finished; gatesim, mutants,
-DRC and (at the partition) LVS and IR were still running.
+their timing, electrical, layout, gatesim, power and IR checks had finished;
+mutants and DRC at both levels and LVS and rtl at the partition were still
+running, and stop with the session. The routed run of record 006 had DRC and
+LVS clean on a layout that differs from this one only by the ECO round.
 
 Partition (``build/signoff/fec_core``): passed lock, design, size,
 structure, placement, antenna, bench, crossings, grid, equiv, parasitics,
-corners, coverage, macros, constrained, exceptions and sdc. Open on their
+corners, coverage, macros, constrained, exceptions, sdc, routing (no short
+after the new fill), gatesim, power and ir (0.43% on VDD and VSS against the
+partition's 1.2%). Open on their
 pending rows: slack (setup -0.064 ns at one SRAM read; hold met at every
 corner, recovery met), electrical (12 slew and 2 capacitance pins) and clocks
 (one port register 0.514 ns before the mean, 11 clock pins over 150 ps at the
@@ -125,7 +131,7 @@ Top (``build/signoff/fec_top``): passed lock, size, structure, equiv,
 crossings, antenna, grid, placement, parasitics, corners, electrical, slack
 (worst setup +4.46 ns at the slow corner, worst hold +0.35 ns at the fast
 one, timed with the partition's views), design, routing, constrained, clocks,
-exceptions, sdc, macros, bench, rtl, coverage, power and ir (VDD 0.10%,
+exceptions, sdc, macros, bench, rtl, coverage, gatesim, power and ir (VDD 0.10%,
 VDD_SW 0.00%, VSS 0.08%, against the top's 0.4%). LVS stops at the partition
 ("nothing shows that this macro is clean"), which waits for a passing run of
 the partition.
