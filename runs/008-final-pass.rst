@@ -113,25 +113,24 @@ Sign-off runs on the final layouts
 Both runs were started at 15:35 (partition, ``-j 8``) and 15:40 (top,
 ``-j 6``), after the partition's fill was redone. At this record's commit
 their timing, electrical, layout, gatesim, power and IR checks had finished;
-mutants and DRC at both levels and rtl at the partition were still running,
-and stop with the session. The routed run of record 006 had DRC and
+DRC at both levels was still running, and stops with the session. The routed run of record 006 had DRC and
 LVS clean on a layout that differs from this one only by the ECO round.
 
 Partition (``build/signoff/fec_core``): passed lock, design, size,
 structure, placement, antenna, bench, crossings, grid, equiv, parasitics,
 corners, coverage, macros, constrained, exceptions, sdc, routing (no short
 after the new fill), gatesim, power, ir (0.43% on VDD and VSS against the
-partition's 1.2%) and lvs. Open on their
+partition's 1.2%), lvs and rtl. Open on their
 pending rows: slack (setup -0.064 ns at one SRAM read; hold met at every
 corner, recovery met), electrical (12 slew and 2 capacitance pins) and clocks
 (one port register 0.514 ns before the mean, 11 clock pins over 150 ps at the
-typical corner).
+typical corner) and mutants (25 of 30, its pending row).
 
 Top (``build/signoff/fec_top``): passed lock, size, structure, equiv,
 crossings, antenna, grid, placement, parasitics, corners, electrical, slack
 (worst setup +4.46 ns at the slow corner, worst hold +0.35 ns at the fast
 one, timed with the partition's views), design, routing, constrained, clocks,
-exceptions, sdc, macros, bench, rtl, coverage, gatesim, power and ir (VDD 0.10%,
+exceptions, sdc, macros, bench, rtl, coverage, gatesim, mutants, power and ir (VDD 0.10%,
 VDD_SW 0.00%, VSS 0.08%, against the top's 0.4%). LVS stops at the partition
 ("nothing shows that this macro is clean"), which waits for a passing run of
 the partition.
