@@ -111,8 +111,9 @@ Sign-off runs on the final layouts
 ==================================
 
 Both runs were started at 15:35 (partition, ``-j 8``) and 15:40 (top,
-``-j 6``), after the partition's fill was redone. Every check but DRC had
-finished when this record was written, and DRC at both levels had not. The
+``-j 6``), after the partition's fill was redone. When this record was
+written, DRC at both levels and the checks that close a run had not finished,
+and every other check had. The
 routed run of record 006 had DRC and LVS clean on a layout that differs from
 this one only by the ECO round.
 
@@ -120,8 +121,8 @@ Partition (``build/signoff/fec_core``): passed lock, design, size,
 structure, placement, antenna, bench, crossings, grid, equiv, parasitics,
 corners, coverage, macros, constrained, exceptions, sdc, routing (no short
 after the new fill), gatesim, power, ir (0.43% on VDD and VSS against the
-partition's 1.2%), lvs and rtl. Open on their pending rows: slack (setup -0.064 ns at one SRAM read; hold met at every
-corner, recovery met), electrical (12 slew and 2 capacitance pins) and clocks
+partition's 1.2%), lvs and rtl. Open on their pending rows: slack (setup
+-0.064 ns at one SRAM read; hold met at every corner, recovery met), electrical (12 slew and 2 capacitance pins) and clocks
 (one port register 0.514 ns before the mean, 11 clock pins over 150 ps at the
 typical corner) and mutants (25 of 30, its pending row).
 
