@@ -75,7 +75,8 @@
       "+test=bist",
       "+test=regs",
       "+test=burst",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=traceback"
     ],
     "instance": "dut.u_core"
   },
