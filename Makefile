@@ -19,9 +19,9 @@ orfs = mkdir -p $(BUILD)/$(1) && \
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
-# the partition's final result: its ECO round (the base variant before the
-# ECO, for early views)
-CORE_VARIANT ?= eco
+# the partition's final result: its third ECO round (the base variant
+# before the ECO, for early views)
+CORE_VARIANT ?= eco3
 core_final = $(BUILD)/fec_core/results/ihp-sg13g2/fec_core/$(CORE_VARIANT)
 
 # ORFS does not see a changed outline: when the derived outline differs from
@@ -43,14 +43,14 @@ LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(foreach macro,1P_512x64 1P_512x32 2P_512x32,$(SRAM_LEF)/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
 
 .PHONY: all top-netlist $(addprefix core-,$(STAGES)) $(addprefix top-,$(STAGES)) \
-	core-abstract core-counts top-counts core-eco top-eco core-timing top-timing outline check-floorplan check-floorplan-bad \
+	core-abstract core-counts top-counts core-eco core-eco2 core-eco3 top-eco core-timing top-timing outline check-floorplan check-floorplan-bad \
 	flat-inputs flat-timing flat-timing-bad early ci-flow clean-core clean-top
 
 # Both levels in order: the outline needs both counts before the partition's
 # floorplan, and the top needs the partition's views
 all:
 	$(MAKE) --no-print-directory -j1 core-synth top-netlist
-	$(MAKE) --no-print-directory -j1 core-floorplan core-place core-cts core-route core-finish core-eco core-abstract
+	$(MAKE) --no-print-directory -j1 core-floorplan core-place core-cts core-route core-finish core-eco core-eco2 core-eco3 core-abstract
 	$(MAKE) --no-print-directory -j1 top-synth top-floorplan top-place top-cts top-route top-finish
 
 # partition
@@ -158,15 +158,28 @@ flat-timing-bad: flat-inputs
 	grep -q "missing input .*fec_core_slow.spef" $(FLAT_DIR)/bad/missing_spef.log || { echo "not caught: missing SPEF"; exit 1; }
 	@echo "flat_timing.tcl failed both bad cases for their planted faults"
 
-# One ECO round on the routed partition, timed with sign-off's extraction of
-# the routed run, written to the eco variant and finished there. The eco
-# variant is the partition's final result.
+# Three ECO rounds on the routed partition, each timed with sign-off's
+# extraction of the layout it starts from: the routed run (variant base) to
+# eco, eco to eco2, and eco2 to eco3, the partition's final result
 ECO_SPEF := build/signoff_runs/fec_core.routed
+ECO2_SPEF := build/signoff_runs/fec_core.eco
+ECO3_SPEF := build/signoff_runs/fec_core.eco2
+eco_results = $(BUILD)/fec_core/results/ihp-sg13g2/fec_core/$(1)
 core-eco:
 	signoff run signoff/fec_core.toml --only parasitics -D variant=base --out $(ECO_SPEF)
-	$(call orfs,fec_core,run RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics ECO_VARIANT=$(CORE_VARIANT))
-	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=$(CORE_VARIANT))
-	cp $(core_final)/6_1_fill.sdc $(core_final)/6_final.sdc
+	$(call orfs,fec_core,run RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics ECO_VARIANT=eco)
+	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=eco)
+	cp $(call eco_results,eco)/6_1_fill.sdc $(call eco_results,eco)/6_final.sdc
+core-eco2:
+	signoff run signoff/fec_core.toml --only parasitics -D variant=eco --out $(ECO2_SPEF)
+	$(call orfs,fec_core,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco2.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO2_SPEF)/parasitics ECO_VARIANT=eco2)
+	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=eco2)
+	cp $(call eco_results,eco2)/6_1_fill.sdc $(call eco_results,eco2)/6_final.sdc
+core-eco3:
+	signoff run signoff/fec_core.toml --only parasitics -D variant=eco2 --out $(ECO3_SPEF)
+	$(call orfs,fec_core,run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco3.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO3_SPEF)/parasitics ECO_VARIANT=eco3)
+	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=eco3)
+	cp $(call eco_results,eco3)/6_1_fill.sdc $(call eco_results,eco3)/6_final.sdc
 top-eco:
 	$(call orfs,fec_top,run RUN_SCRIPT=$(CURDIR)/flow/fec_top/eco.tcl)
 

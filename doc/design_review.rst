@@ -55,9 +55,9 @@ R1 to R10
        branch, top tree within 500 ps of the strip's port registers, boundary
        hold repaired inside the partition.
      - Flat timing script on placed netlists (run record 004, +0.59 ns) and
-       on the routed netlists with sign-off's parasitics (run record 008:
-       setup -0.062 ns at one SRAM read inside the partition, hold
-       +0.041 ns).
+       on the routed netlists with sign-off's parasitics (run record 009:
+       setup +0.080 ns, hold +0.064 ns; record 008 had -0.062 ns at one SRAM
+       read inside the partition).
    * - R5
      - SRAM clock-to-output of 6.4 to 6.7 ns leaves 1.2 ns; any logic or long
        wire after a macro misses setup.
@@ -65,8 +65,10 @@ R1 to R10
      - Read-data capture registers at every macro's pins; pipelined BIST
        compare.
      - Placed timing of every SRAM read path (run record 003: +0.59 to
-       +0.92 ns); after routing one read misses by 0.064 ns (run record 008,
-       pending).
+       +0.92 ns). After routing one read missed by 0.064 ns, with the macro
+       clocked 0.13 ns after the mean register (run record 008). Each late
+       macro clock is now fed from higher up its delay chain, and the reads
+       meet setup in sign-off (run record 009).
    * - R6
      - Setting the clamps in mid-packet drops TVALID without a handshake and
        loses owed decisions.

@@ -6,10 +6,10 @@ design = "designs/fec_core.json"
 # 48,000 placed cells and nine SRAMs: every tool gets three times its time-out
 patience = 3
 
-# The final layout is the ECO round's (variant eco); variant base is the
-# routed run that the ECO starts from
+# The final layout is the third ECO round's (variant eco3). Variant base is
+# the routed run, and eco and eco2 the layouts of the first two rounds.
 [vars]
-variant = "eco"
+variant = "eco3"
 
 [files]
 synth = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/1_2_yosys.v"

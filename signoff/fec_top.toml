@@ -95,9 +95,9 @@ load_ff = 10
 # the partition, from its own run
 [[macro]]
 name = "fec_core"
-lef = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core.lef"
-gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/6_final.gds"
-lib = { slow = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_slow.lib", fast = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_fast.lib", typical = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_typ.lib" }
+lef = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3/fec_core.lef"
+gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3/6_final.gds"
+lib = { slow = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3/fec_core_slow.lib", fast = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3/fec_core_fast.lib", typical = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3/fec_core_typ.lib" }
 
 # SRAMs inside the partition
 [[macro]]
@@ -173,3 +173,11 @@ top = "fec_tb"
 files = ["tb/bench_pkg.sv", "tb/atsc_tx_pkg.sv", "tb/engine_ref_pkg.sv", "tb/vdd_sw_board.sv", "tb/axis_sink.sv", "tb/axil_master.sv", "tb/fec_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=field"]
+
+# The kit's extra rules are left out at this level, as a release of over
+# 10,000 cells leaves them out. Over the whole die, partition included, four
+# of their six decks ran for 1 h 50 min without finishing (record 009). The
+# partition's own run applies them to its layout, so the strip, the clamps
+# and the top's routing are held to the main rules only.
+[decks]
+extra_rules = false

@@ -9,7 +9,7 @@ include $(LEVEL_DIR)/../lib/common.mk
 
 # The partition's views, from its own run after its ECO round. CORE_VIEWS may name a copy of its
 # LEF and Liberty written elsewhere, while the partition's own run goes on.
-CORE_RESULTS ?= $(PROJECT_ROOT)/build/flow/fec_core/results/ihp-sg13g2/fec_core/eco
+CORE_RESULTS ?= $(PROJECT_ROOT)/build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3
 CORE_VIEWS ?= $(CORE_RESULTS)
 export ADDITIONAL_LEFS = $(CORE_VIEWS)/fec_core.lef
 # The SRAMs' typical views only let synthesis read the partition's wrappers,

@@ -45,9 +45,15 @@ if {[llength [info procs eco_edits]]} {
 # capacitance margin) left sign-off with 14 pins over the capacitance limit
 # and -0.16 ns of setup on an SRAM read. A hold margin of 0.2 ns took 6,300
 # cells (7,529 endpoints under it).
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+# A level's eco script may narrow a round to electrical repair alone
+# (::eco_timing 0) and set its own margins.
+if {![info exists ::eco_margin]} { set ::eco_margin 20 }
+if {![info exists ::eco_timing]} { set ::eco_timing 1 }
+repair_design -slew_margin $::eco_margin -cap_margin $::eco_margin
+if {$::eco_timing} {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+}
 report_worst_slack -max
 report_worst_slack -min
 
