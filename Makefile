@@ -43,7 +43,7 @@ LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(foreach macro,1P_512x64 1P_512x32 2P_512x32,$(SRAM_LEF)/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
 
 .PHONY: all top-netlist $(addprefix core-,$(STAGES)) $(addprefix top-,$(STAGES)) \
-	core-abstract core-counts top-counts core-eco core-eco2 core-eco3 top-eco core-timing top-timing outline check-floorplan check-floorplan-bad \
+	core-abstract core-counts top-counts core-eco core-eco2 core-eco3 top-eco top-north-taps core-timing top-timing outline check-floorplan check-floorplan-bad \
 	flat-inputs flat-timing flat-timing-bad early ci-flow clean-core clean-top
 
 # Both levels in order: the outline needs both counts before the partition's
@@ -182,6 +182,12 @@ core-eco3:
 	cp $(call eco_results,eco3)/6_1_fill.sdc $(call eco_results,eco3)/6_final.sdc
 top-eco:
 	$(call orfs,fec_top,run RUN_SCRIPT=$(CURDIR)/flow/fec_top/eco.tcl)
+
+# North supply taps on a top floorplanned before taps.tcl placed them, then
+# its GDS again (a no-op on a top that has them)
+top-north-taps:
+	$(call orfs,fec_top,run RUN_SCRIPT=$(CURDIR)/flow/fec_top/north_taps.tcl)
+	$(call orfs,fec_top,do-gds)
 
 # outline as derived from the counts (or the estimate before them)
 outline:

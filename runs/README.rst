@@ -18,6 +18,8 @@ run    what                                  stage         setup WNS    setup TN
 006    partition routed, first sign-off      GDS           -0.49 ns     see record   -0.27 ns       0           0, sign-    1.027 mm2 cells, 2.169 mm2
                                                            sign-off                  sign-off                   off clean   with SRAMs
 007    partition ECO round                   GDS           see 008      see 008      see 008        n/a         0           see 008
-008    both levels final, sign-off           GDS           -0.064 ns    -0.064 ns    met, sign-     n/a         sign-off    1.091 mm2 cells, both levels;
-                                                           sign-off                  off                        running     56.2% of the top core
+008    both levels final, sign-off           GDS           -0.064 ns    -0.064 ns    met, sign-     n/a         not         1.091 mm2 cells, both levels;
+                                                           sign-off                  off                        finished    56.2% of the top core
+009    partition ECO rounds 2 and 3, final   GDS           +0.080 ns    0            +0.064 ns      n/a         0, both     1.093 mm2 cells, both levels;
+       sign-off of both levels (PASS)                      sign-off                  sign-off                   levels      56.2% of the top core
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================

@@ -1,16 +1,31 @@
 name,figure,value
 fec_core,bench_decision_latency_cycles,5
 fec_core,bench_msym_per_s,43.128
-fec_core,cell_area_um2,1.0274e+06
+fec_core,cell_area_um2,1.03785e+06
 fec_core,core_area_um2,3.45543e+06
 fec_core,die_area_um2,3.54798e+06
-fec_core,excepted_endpoints,3582
+fec_core,excepted_endpoints,3592
 fec_core,exceptions,6
-fec_core,hold_slack_ns,-0.271682
+fec_core,hold_slack_ns,0.08826
 fec_core,max_delays_ns,40
 fec_core,period_ns,8.695
-fec_core,power_mw,47.6706
-fec_core,setup_slack_ns,-0.486419
+fec_core,power_mw,47.6914
+fec_core,setup_slack_ns,0.080186
 fec_core,synth_cells,38737
-fec_core,timed_endpoints,40468
-fec_core,wire_length_um,2.41517e+06
+fec_core,timed_endpoints,40473
+fec_core,wire_length_um,2.43963e+06
+fec_top,bench_decision_latency_cycles,5
+fec_top,bench_msym_per_s,43.128
+fec_top,cell_area_um2,54925.5
+fec_top,core_area_um2,3.96994e+06
+fec_top,die_area_um2,4.06268e+06
+fec_top,excepted_endpoints,492
+fec_top,exceptions,15
+fec_top,hold_slack_ns,0.064377
+fec_top,max_delays_ns,48.695
+fec_top,period_ns,8.695
+fec_top,power_mw,51.9103
+fec_top,setup_slack_ns,0.593076
+fec_top,synth_cells,2696
+fec_top,timed_endpoints,3272
+fec_top,wire_length_um,191122

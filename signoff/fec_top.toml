@@ -154,16 +154,16 @@ scheme = "synchroniser"
 from = ["pwr_rail_good"]
 reason = "an outside pin, the board's report of VDD_SW"
 
-# Taps: VDD four times within the strip, VDD_SW and VSS three times on the
-# south edge. Their north taps land on the partition's straps and feed its
-# own analysis. The flow records them on the straps of the current outline
-# (build/flow/fec_top/power_sources.toml); these are from the three-channel
-# outline of 2,835.84 by 1,432.62 um.
+# Taps: VDD four times within the strip, VDD_SW and VSS three times each on
+# the south edge and three times on the north edge, where the partition's
+# straps continue to the die's edge. The flow records them on the straps of
+# the current outline (build/flow/fec_top/power_sources.toml); these are from
+# the three-channel outline of 2,835.84 by 1,432.62 um.
 [power]
 mode = "func"
 sources.VDD = [["TopMetal1", 377.66, 81.27], ["TopMetal1", 1097.66, 81.27], ["TopMetal1", 1727.66, 81.27], ["TopMetal1", 2447.66, 81.27]]
-sources.VDD_SW = [["TopMetal1", 445.16, 1.00], ["TopMetal1", 1435.16, 1.00], ["TopMetal1", 2335.16, 1.00]]
-sources.VSS = [["TopMetal1", 490.16, 1.00], ["TopMetal1", 1390.16, 1.00], ["TopMetal1", 2380.16, 1.00]]
+sources.VDD_SW = [["TopMetal1", 445.16, 1.00], ["TopMetal1", 1435.16, 1.00], ["TopMetal1", 2335.16, 1.00], ["TopMetal1", 445.16, 1431.62], ["TopMetal1", 1435.16, 1431.62], ["TopMetal1", 2335.16, 1431.62]]
+sources.VSS = [["TopMetal1", 490.16, 1.00], ["TopMetal1", 1390.16, 1.00], ["TopMetal1", 2380.16, 1.00], ["TopMetal1", 490.16, 1431.62], ["TopMetal1", 1390.16, 1431.62], ["TopMetal1", 2380.16, 1431.62]]
 
 # A whole field after a mid-field relock: the only run that reaches a field
 # boundary falling inside a byte batch. It takes about 10 s, so it stands
@@ -173,11 +173,3 @@ top = "fec_tb"
 files = ["tb/bench_pkg.sv", "tb/atsc_tx_pkg.sv", "tb/engine_ref_pkg.sv", "tb/vdd_sw_board.sv", "tb/axis_sink.sv", "tb/axil_master.sv", "tb/fec_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=field"]
-
-# The kit's extra rules are left out at this level, as a release of over
-# 10,000 cells leaves them out. Over the whole die, partition included, four
-# of their six decks ran for 1 h 50 min without finishing (record 009). The
-# partition's own run applies them to its layout, so the strip, the clamps
-# and the top's routing are held to the main rules only.
-[decks]
-extra_rules = false

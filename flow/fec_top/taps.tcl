@@ -18,11 +18,12 @@ foreach {net_name pin} {VDD_SW VDD VSS VSS} {
     odb::dbSBox_create $swire $top_metal $x1 [$die yMin] $x2 [expr {$partition_bottom + $joint}] STRIPE
   }
 }
+north_joints $block $partition
 
 # Taps: VDD four times within the strip, at an eighth, three eighths, five
 # eighths and seven eighths of the width; VDD_SW and VSS three times each on
-# the south edge, at a sixth, a half and five sixths. Their north taps land on
-# the partition's own straps and feed the partition's analysis.
+# the south edge and three times on the north edge, at a sixth, a half and
+# five sixths
 set core [$block getCoreArea]
 set width [ord::dbu_to_microns [$core dx]]
 set left [ord::dbu_to_microns [$core xMin]]
@@ -37,27 +38,9 @@ foreach net {VDD_SW VSS} {
     lappend taps [list $net [expr {$left + $fraction * $width}] $south]
   }
 }
+lappend taps {*}[north_taps $block]
 
 # build/flow/fec_top, beside the level's results
 record_taps $taps [file normalize $::env(RESULTS_DIR)/../../../../power_sources.toml]
 
-# Each tap is also a pin of its net, a strap's width square on TopMetal1
-set size [ord::microns_to_dbu [dict get $::outline strap_width]]
-foreach tap $taps {
-  lassign $tap net_name x y
-  set net [$block findNet $net_name]
-  set bterm [$block findBTerm $net_name]
-  if {$bterm eq "NULL"} {
-    set bterm [odb::dbBTerm_create $net $net_name]
-    $bterm setIoType INOUT
-    $bterm setSigType [$net getSigType]
-    $bterm setSpecial
-  }
-  lassign [nearest_strap $net_name $x $y] center
-  set x1 [expr {[ord::microns_to_dbu $center] - $size / 2}]
-  set y1 [expr {min([ord::microns_to_dbu $y] - $size / 2, [$die yMax] - $size)}]
-  set y1 [expr {max($y1, [$die yMin])}]
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $top_metal $x1 $y1 [expr {$x1 + $size}] [expr {$y1 + $size}]
-  $bpin setPlacementStatus FIRM
-}
+tap_pins $block $taps [dict get $::outline strap_width]
