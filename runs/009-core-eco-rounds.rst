@@ -203,3 +203,11 @@ spreads that current over the partition's pins at the top was not read, so
 the top's 0.034% on VDD_SW says little beyond the joints and the straps over
 the strip. The partition's own run covers its straps from its six taps. Both
 analyses are static, with ideal supplies at the taps.
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit a683c75, with an empty HOME, passed in
+750 s on this machine: the model tests, the reset simulation and the IR sum
+with their failing cases, then the bench, coverage and mutants of both
+levels beside the partition's flow through placement and early sign-off.
