@@ -61,8 +61,7 @@ matches the nets:
    ``_1108_`` and after ``A_DOUT[26]``.
 
 Then the round's repairs (20% margins, 0.1 ns setup and hold margins) added
-9 buffers for 18 nets and 108 hold buffers, mostly for the registers that
-left the early branch. 129 cells were added and 148 nets rerouted, with two
+9 buffers for 18 nets and 108 hold buffers. 129 cells were added and 148 nets rerouted, with two
 antenna rounds (7 diodes). The round took 36 minutes and the finish 7.
 
 Sign-off of that layout (``--only parasitics,slack,electrical,clocks,routing``,
@@ -75,11 +74,14 @@ Third round
 
 Electrical repair alone, with no margin and no timing repair, so that only
 nets over a limit change. A first try left the pin as it was:
-``repair_design`` counted one capacitance miss but inserted its two buffers
-on another net, one over the fanout limit, and sign-off of that layout again
-read 316.2 fF. The round now gives every output over the capacitance limit
-in sign-off's extraction a ``buf_4`` beside it, which takes over the net
-(``eco3_buf_0`` after ``ring_q[70]``), before the same repair.
+``repair_design`` counted one capacitance miss but put its two buffers on
+the BIST mode net, which was over the fanout limit, and sign-off of that
+layout again read 316.2 fF. The round now gives every output over the
+capacitance limit in sign-off's extraction a ``buf_4`` beside it, which
+takes over the net (``eco3_buf_0`` after ``ring_q[70]``), before the same
+repair. In that run 3 cells were added (``eco3_buf_0`` and the same two on
+the mode net), 2 nets were rerouted, and one antenna round added a diode; the
+round took 31 minutes and the finish 5.
 
 Results
 =======
