@@ -66,3 +66,28 @@ ir-sum-bad:
 	@$(call ir_expect,missing,$(IR_CASES)/missing/fec_core,$(IR_CASES)/missing/fec_top,2,missing input .*missing/fec_top/report.json)
 	@$(call ir_expect,error,$(IR_CASES)/pass/fec_core,$(IR_CASES)/error/fec_top,2,drop/VSS is error)
 	@echo "ir_sum.py failed every bad case for its planted fault"
+
+# Supply taps in each sign-off configuration against the flow's record of
+# them, written at each level's floorplan. power-sources copies the records in.
+POWER_LEVELS := fec_core fec_top
+.PHONY: power-sources check-power-sources check-power-sources-bad
+power-sources:
+	@for level in $(POWER_LEVELS); do \
+		$(PYTHON) scripts/power_sources.py signoff/$$level.toml build/flow/$$level/power_sources.toml --write || exit 1; \
+	done
+
+check-power-sources:
+	@status=0; for level in $(POWER_LEVELS); do \
+		$(PYTHON) scripts/power_sources.py signoff/$$level.toml build/flow/$$level/power_sources.toml || status=1; \
+	done; exit $$status
+
+# A configuration with one tap moved and one missing must fail on both
+POWER_CASES := tests/cases/power_sources
+check-power-sources-bad:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/power_sources.py $(POWER_CASES)/stale.toml $(POWER_CASES)/record.toml > $(CHECKS)/power_sources_bad.log; \
+	status=$$?; cat $(CHECKS)/power_sources_bad.log; \
+	if [ $$status -eq 0 ]; then echo "power_sources.py passed stale sources"; exit 1; fi; \
+	grep -q "recorded only: TopMetal1 200.00 1.00" $(CHECKS)/power_sources_bad.log && \
+	grep -q "recorded only: TopMetal1 245.00 1.00" $(CHECKS)/power_sources_bad.log || { echo "not caught: a moved or missing tap"; exit 1; }
+	@echo "power_sources.py failed the stale sources on each planted fault"

@@ -4,169 +4,200 @@ source $::env(FLOW_LIB)/resource_sdc.tcl
 set_propagated_clock [all_clocks]
 
 source $::env(FLOW_LIB)/clock_arrival.tcl
+source $::env(FLOW_LIB)/clock_edit.tcl
 
-# A clock pin may move to the early branch only if buffers alone lie between
-# it and the clock port: a register behind a clock gate keeps its gate
-proc ungated {iterm} {
-  set net [$iterm getNet]
-  while {[$net getBTerms] eq ""} {
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver $other }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 1
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-# loads of a net, scan data inputs aside
-proc functional_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} { incr count }
-  }
-  return $count
-}
-
-# dec_* port registers at their output buffers. The budget leaves about
-# 0.5 ns from clock to pin, and a register left in the loop cluster needs a
-# rebuffer to reach the pin. The stage into these registers has over 6 ns of
-# slack, so the long wire goes there instead. Buffers between register and
-# output buffer that drive nothing else are removed.
 set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  if {![string match dec_* [$bterm getName]]} continue
-  set output [driver_of [$bterm getNet]]
-  if {$output eq ""} continue
-  set output_inst [$output getInst]
-  set net [[$output_inst findITerm A] getNet]
-  set driver [driver_of $net]
-  while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] \
-           && [functional_loads $net] == 1} {
-    set buffer [$driver getInst]
-    set upstream [[$buffer findITerm A] getNet]
-    [$output_inst findITerm A] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    [$output_inst findITerm A] connect $upstream
-    set net $upstream
-    set driver [driver_of $net]
-  }
-  if {$driver eq "" || [functional_loads $net] != 1} {
-    puts "dec port [$bterm getName]: register not moved"
-    continue
-  }
-  set register [$driver getInst]
-  lassign [$output_inst getLocation] x y
-  $register setLocation [expr {$x - [[$register getMaster] getWidth]}] $y
-  $register setPlacementStatus PLACED
-  puts "dec port [$bterm getName]: [$register getName] moved to its output buffer"
-}
-estimate_parasitics -placement
+set ::buffer_delay 0.16e-9
 
-# Early branch for the port registers (design review R4). The dec_* budget
-# counts from the partition's clock pin, so dec_out's port register, ts_out's
-# output registers and the BIST status registers are taken off their leaves
-# and hung, at most eight a buffer, from the tree net nearest them that
-# arrives early enough. Sign-off holds every register on a port path within
-# 0.5 ns of the mean, which bounds how early the branch may be.
-set early_lead 0.42e-9
-set buffer_delay 0.16e-9
-set mean [mean_register_arrival slow]
-
-set early_ports [get_ports {dec_* ts_tvalid ts_tdata* ts_tlast ts_tid* ts_tuser bist_done bist_fail*}]
-set early_sinks {}
-foreach pin [get_fanin -to $early_ports -flat -startpoints_only] {
-  if {[$pin is_top_level_port]} continue
-  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-  if {[ungated $iterm]} {
-    lappend early_sinks $iterm
-  } else {
-    puts "early branch: [get_full_name $pin] is gated and stays on its leaf"
-  }
-}
-
-# groups of at most eight, in order along the south edge
-set ordered [lsort -integer -index 1 [lmap iterm $early_sinks { list $iterm [lindex [dbu_point $iterm] 0] }]]
-set groups {}
-set group {}
-set span [ord::microns_to_dbu 150]
-foreach entry $ordered {
-  lassign $entry iterm x
-  if {[llength $group] == 8 || ([llength $group] && $x - [lindex [dbu_point [lindex $group 0]] 0] > $span)} {
-    lappend groups $group
-    set group {}
-  }
-  lappend group $iterm
-}
-if {[llength $group]} { lappend groups $group }
-
-# tree nets that can take one more load and arrive early enough
-set taps {}
+# Tree nets over the fanout limit of 8. With trunk buffers every 500 um the
+# builder gives a compact gated group no branch buffers, so its root drove up
+# to 32 leaf buffers. The loads are split by position, and each further group
+# gets a copy of the buffer beside the first, on the same input net.
+set split 0
 foreach inst [$block getInsts] {
   set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  if {![sta::is_clock [sta::find_pin [$inst getName]/X]] || ![ungated $output]} continue
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   set net [$output getNet]
-  if {[llength [$net getITerms]] > 8} continue
-  set arrival [clock_arrival [sta::find_pin [$inst getName]/X] slow]
-  set target [expr {$mean - $early_lead - $buffer_delay}]
-  if {$arrival eq "" || $arrival > $target + 0.05e-9 || $arrival < $target - 0.1e-9} continue
-  lappend taps [list $net [dbu_point $output]]
-}
-puts "early branch: [llength $early_sinks] registers in [llength $groups] groups, [llength $taps] candidate tree nets,\
-  mean arrival [format %.3f [expr {$mean * 1e9}]] ns"
-
-set master [[ord::get_db] findMaster sg13g2_buf_8]
-set index 0
-foreach group $groups {
-  set xs [lmap iterm $group { lindex [dbu_point $iterm] 0 }]
-  set ys [lmap iterm $group { lindex [dbu_point $iterm] 1 }]
-  set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-  set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-  set nearest ""
-  foreach tap $taps {
-    lassign $tap net point
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-      set nearest [list $net $distance]
-    }
+  if {[$net getSigType] ne "CLOCK" || [llength [sink_iterms $net]] <= 8} continue
+  set groups [groups_by_location [sink_iterms $net] 8 [ord::microns_to_dbu 10000]]
+  set source [[$inst findITerm A] getNet]
+  lassign [$inst getLocation] x y
+  foreach group [lrange $groups 1 end] {
+    set branch [clock_buffer $source $group split_$split [$inst getMaster]]
+    set copy [[driver_iterm $branch] getInst]
+    $copy setLocation $x $y
+    incr split
   }
-  lassign $nearest source distance
-  set taps [lsearch -all -inline -not -exact -index 0 $taps $source]
-  set buffer [odb::dbInst_create $block $master early_clkbuf_$index]
-  set branch [odb::dbNet_create $block early_clk_$index]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm X] connect $branch
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  puts "clock fanout: [$inst getName] drove [llength [lindex $groups 0]] plus [expr {[llength $groups] - 1}] groups"
+}
 
-  foreach iterm $group {
-    set leaf [$iterm getNet]
+# Registers left on a trunk net far from its buffer (up to 550 um, 0.4 ns of
+# clock slew at the typical corner) move to the nearest leaf net of the same
+# tree that has room under the fanout limit
+set stray 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_clk_regs [$net getName]] \
+        || [string match clknet_leaf_* [$net getName]]} continue
+  set driver [driver_iterm $net]
+  if {$driver eq ""} continue
+  set origin [dbu_point $driver]
+  foreach iterm [sink_iterms $net] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[manhattan $origin [dbu_point $iterm]] < [ord::microns_to_dbu 150]} continue
+    set best [nearest_leaf [dbu_point $iterm]]
+    if {$best eq ""} continue
     $iterm disconnect
-    $iterm connect $branch
-    # a leaf buffer left without loads goes
-    if {[llength [$leaf getITerms]] == 1} {
-      set orphan [[lindex [$leaf getITerms] 0] getInst]
-      odb::dbInst_destroy $orphan
-      odb::dbNet_destroy $leaf
-    }
+    $iterm connect [lindex $best 0]
+    incr stray
   }
-  puts "early branch $index: [llength $group] registers from [$source getName], [format %.0f [ord::dbu_to_microns $distance]] um away"
-  incr index
+}
+puts "clock strays: $stray registers moved from trunk nets to leaves"
+estimate_parasitics -placement
+
+# Each group of clock pins hangs on a buffer of its own, fed from the
+# nearest tree net (by the nearest of its pins) whose arrival, with the buffer and the wire to the group,
+# puts the group between lead_min and lead_max before the mean register.
+# Failing that, the net that comes nearest the window. A tap beyond tap_reach
+# must come 100 ps nearer to be taken: a macro fed over 2 mm came 0.14 ns
+# later than the wire's linear term at the slow corner and on time at the
+# fast one, and then missed hold at its inputs by 0.43 ns.
+set ::wire_delay 0.25e-12
+set ::wire_delay_square 3.0e-17
+set ::tap_reach 600
+proc hang_groups {groups lead_min lead_max name at_tap} {
+  set mean [mean_register_arrival slow]
+  set early [expr {$mean - $lead_max}]
+  set late [expr {$mean - $lead_min}]
+  set taps [tree_taps [expr {$late - $::buffer_delay}] [expr {$lead_max - $lead_min + 1.0e-9}] 0.10e-9]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set index 0
+  foreach group $groups {
+    set centre [centre_of $group]
+    set best ""
+    foreach tap $taps {
+      lassign $tap net points arrival
+      lassign [tap_point $points $centre] point distance
+      set length [ord::dbu_to_microns $distance]
+      set at [expr {$arrival + $::buffer_delay + $::wire_delay * $length + $::wire_delay_square * $length * $length}]
+      set error [expr {$at < $early ? $early - $at : ($at > $late ? $at - $late : 0.0)}]
+      set score [expr {$error * 1e12 * 10000 + $length + ($length > $::tap_reach ? 1e6 : 0)}]
+      if {$best eq "" || $score < [lindex $best 1]} { set best [list $tap $score $distance $at $point] }
+    }
+    if {$best eq ""} {
+      error "$name: no tree net for group $index"
+    }
+    lassign $best tap score distance at point
+    set source [lindex $tap 0]
+    set taps [lsearch -all -inline -not -exact -index 0 $taps $source]
+    set leaves [lsort -unique [lmap iterm $group { $iterm getNet }]]
+    set branch [clock_buffer $source $group ${name}_$index $master]
+    if {$at_tap} {
+      [[driver_iterm $branch] getInst] setLocation {*}$point
+    }
+    foreach leaf $leaves { remove_unloaded $leaf }
+    puts "$name $index: [llength $group] pins from [$source getName], [format %.0f [ord::dbu_to_microns $distance]] um away,\
+      estimated [format %+.3f [expr {($at - $mean) * 1e9}]] ns from the mean"
+    incr index
+  }
+  estimate_parasitics -placement
 }
 
+# SRAM clocks. Each macro hangs on the register tree 0.25 to 0.6 ns before the
+# mean register, so that its reads gain that time; the write side has over
+# 2 ns, and the inputs' hold time of up to 1.3 ns gains too. A read takes
+# 7.6 ns from clock to output at the slow corner, so the read registers' own
+# skew eats into the 8.7 ns period directly. The buffer stands at the tree
+# net and drives the wire to the macro.
+set macros [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry name pin
+  dict lappend macros $name [[$block findInst $name] findITerm $pin]
+}
+hang_groups [dict values $macros] 0.25e-9 0.60e-9 sram 1
+
+# Early branch for the port registers (design review R4). Only the registers
+# of outputs with under early_need of slack with their leaf's clock move: the
+# dec_* budget counts from the partition's clock pin, and most other ports
+# have time to spare. They hang, at most eight a buffer within 100 um, 0.15
+# to 0.25 ns early. A lead of 0.30 ns came out at 0.44 ns after repair, within
+# 60 ps of the 0.5 ns that sign-off allows a port register from the mean.
+set early_need 0.5
+set early_sinks {}
+foreach port [get_ports -filter "direction == output"] {
+  if {[string match scan_* [get_full_name $port]]} continue
+  set slack [get_property $port slack_max]
+  if {$slack eq "INF" || $slack >= $early_need} continue
+  foreach pin [get_fanin -to $port -flat -startpoints_only] {
+    if {[$pin is_top_level_port] || ![string match sg13g2_*df* [get_property [$pin instance] ref_name]]} continue
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+    if {[ungated $iterm] && [lsearch -exact $early_sinks $iterm] < 0} {
+      lappend early_sinks $iterm
+    }
+  }
+}
+puts "early branch: [llength $early_sinks] registers of outputs with under $early_need ns"
+hang_groups [groups_by_location $early_sinks 8 [ord::microns_to_dbu 100]] 0.15e-9 0.25e-9 early 0
+
+# Port registers that the tree put over port_spread from the mean, at the
+# slow or the fast corner, hang on branches of their own at the mean. Clock
+# gates on port paths stay where the tree put them, early by their subtree.
+set port_spread 0.30
+set means [dict create]
+foreach corner {slow fast} {
+  dict set means $corner [mean_register_arrival $corner]
+}
+set data_inputs [get_ports -filter "direction == input"]
+set data_inputs [lmap port $data_inputs {
+  expr {[get_full_name $port] in {clk rst_n test_mode scan_en} || [string match scan_* [get_full_name $port]] ? [continue] : $port}
+}]
+set port_pins [concat [get_fanin -to [all_outputs] -flat -startpoints_only] \
+  [get_fanout -from $data_inputs -flat -endpoints_only]]
+set strays {}
+set port_registers {}
+foreach pin $port_pins {
+  if {[$pin is_top_level_port]} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  if {[lsearch -exact $port_registers [$inst getName]] < 0} { lappend port_registers [$inst getName] }
+  if {[string match clknet_early_* [[$clock getNet] getName]]} continue
+  set worst 0.0
+  foreach corner {slow fast} {
+    set arrival [clock_arrival [sta::find_pin [$inst getName]/CLK] $corner]
+    if {$arrival eq ""} continue
+    set worst [expr {max($worst, abs($arrival - [dict get $means $corner]) * 1e9)}]
+  }
+  if {$worst <= $port_spread} continue
+  if {![ungated $clock]} {
+    puts "port registers: [$inst getName] is [format %.3f $worst] ns from the mean behind a clock gate and stays"
+    continue
+  }
+  if {[lsearch -exact $strays $clock] < 0} { lappend strays $clock }
+}
+puts "port registers: [llength $strays] over $port_spread ns from the mean"
+hang_groups [groups_by_location $strays 8 [ord::microns_to_dbu 100]] -0.10e-9 0.10e-9 port 0
+
+# Register clock pins far from their leaf buffer get a buffer at each group
+# of them, at most eight within 120 um, fed from the leaf
+set clock_slew_target 0.12
+set far [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  if {[get_property $pin slew_max] <= $clock_slew_target} continue
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  dict lappend far [[$iterm getNet] getName] $iterm
+}
+set index 0
+dict for {name sinks} $far {
+  set net [$block findNet $name]
+  foreach group [groups_by_location $sinks 8 [ord::microns_to_dbu 120]] {
+    clock_buffer $net $group far_$index [[ord::get_db] findMaster sg13g2_buf_8]
+    incr index
+  }
+}
+puts "far clock sinks: [llength [concat {*}[dict values $far]]] pins on [dict size $far] nets, $index buffers"
 estimate_parasitics -placement
 
 # arrivals before repair
@@ -179,21 +210,27 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Port registers against the mean, every corner
+# Port registers and SRAM clocks against the mean, every corner
 set report [open $::env(REPORTS_DIR)/4_port_registers.rpt w]
 foreach corner $::env(CORNERS) {
   set mean [mean_register_arrival $corner]
   puts $report "corner $corner: mean register arrival [format %.3f [expr {$mean * 1e9}]] ns"
-  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    if {[$pin is_top_level_port]} continue
-    set arrival [clock_arrival $pin $corner]
+  foreach name $port_registers {
+    set arrival [clock_arrival [sta::find_pin $name/CLK] $corner]
     if {$arrival eq ""} continue
-    puts $report [format "  %-60s %7.3f %+7.3f" [get_full_name $pin] [expr {$arrival * 1e9}] [expr {($arrival - $mean) * 1e9}]]
+    puts $report [format "  %-60s %7.3f %+7.3f" $name/CLK [expr {$arrival * 1e9}] [expr {($arrival - $mean) * 1e9}]]
+  }
+  foreach entry $::sram_clock_pins {
+    lassign $entry name pin
+    set arrival [clock_arrival [sta::find_pin $name/$pin] $corner]
+    puts $report [format "  %-60s %7.3f %+7.3f" $name/$pin [expr {$arrival * 1e9}] [expr {($arrival - $mean) * 1e9}]]
   }
 }
 close $report
 
 report_checks -path_delay max -to [get_ports dec_*] -corner slow -format full_clock_expanded > $::env(REPORTS_DIR)/4_decisions.rpt
+report_checks -path_delay max -from [get_cells -hier -filter "ref_name =~ RM_IHPSG13_*"] -corner slow \
+  -group_path_count 5 > $::env(REPORTS_DIR)/4_sram_reads.rpt
 report_tns
 report_wns
 report_worst_slack -max

@@ -35,15 +35,18 @@ export PLACE_DENSITY = 0.70
 # 1,400 iterations, where the plain placer finishes in about 430.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# design and setup repair once the cells are legal
+# design and setup repair once the cells are legal, with margins for what
+# routing adds to slew and load
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree. Buffers every 100 um on the trunk gave 3.6 ns of insertion at
 # the slow corner (15 levels), every 250 um 2.96 ns and every 500 um 2.82 ns.
 # The port registers must stay within 0.5 ns of the mean and dec_* leaves only
 # 2.9 ns from the clock pin, so the shortest tree is taken.
 export CTS_BUF_DISTANCE = 500
-export PRE_CTS_TCL = $(LEVEL_DIR)/free_regions.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_clock.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 
 # finish: metal fill before the GDS

@@ -1,4 +1,4 @@
-# Outline of both levels, derived from the first synthesis
+# Outline of both levels, from the areas of the first full pass
 #
 # Run as a script it prints one key, for make:  tclsh outline.tcl core_area fec_core
 # Sourced by openroad it leaves the same numbers in the dict ::outline.
@@ -27,11 +27,14 @@ namespace eval outline {
     variable partition_margin 10.08
     variable partition_margin_y 11.34
 
-    # Growth from the synthesized netlist to the routed one: every flop becomes
-    # a scan flop (sg13g2_dfrbpq_1 48.99 um2 to sg13g2_sdfrbpq_1 63.50 um2), and
-    # the clock tree and timing repair add about 15% on this kit.
+    # Every flop becomes a scan flop (sg13g2_dfrbpq_1 48.99 um2 to
+    # sg13g2_sdfrbpq_1 63.50 um2)
     variable scan_flop_delta 14.52
-    variable repair_growth 1.15
+
+    # Standard cells of both levels after the first full pass (fill, decap and
+    # taps aside), which fixed the outline. The 15% of growth from the scan
+    # netlist that the first synthesis assumed came out at 31%.
+    variable routed_cell_area 1090835.0
 
     # TopMetal1 supply pairs of the partition, VSS then VDD, the offset from
     # its core edge to the first strap's centre; the top finds them from the
@@ -40,9 +43,6 @@ namespace eval outline {
     variable strap_pitch 90.0
     variable strap_offset 20.0
     variable strap_spacing 39.0
-
-    # Estimate until both levels are synthesized: 0.93 mm2 of cells with scan
-    proc estimate_cell_area {} { return 930000.0 }
 
     # SRAM area before the partition is synthesized: two deinterleaver macros
     # per channel (NUM_CHANNELS in fec_pkg) and three two-port macros
@@ -99,25 +99,15 @@ namespace eval outline {
         variable partition_margin
         variable partition_margin_y
         variable scan_flop_delta
-        variable repair_growth
+        variable routed_cell_area
         variable strap_width
         variable strap_pitch
         variable strap_offset
         variable strap_spacing
 
         set core [read_counts fec_core]
-        set top [read_counts fec_top]
-        if {[llength $core] && [llength $top]} {
-            set source synthesis
-            set cell_area 0.0
-            foreach counts [list $core $top] {
-                set area [expr {[dict get $counts area_um2] + [dict get $counts flops] * $scan_flop_delta}]
-                set cell_area [expr {$cell_area + $area * $repair_growth}]
-            }
-        } else {
-            set source estimate
-            set cell_area [estimate_cell_area]
-        }
+        set source "first full pass"
+        set cell_area $routed_cell_area
         set macro_area [expr {[llength $core] ? [dict get $core macro_area_um2] : [sram_area]}]
 
         # top core, 2:1, long side west to east

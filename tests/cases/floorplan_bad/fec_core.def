@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN fec_core ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2947200 1316780 ) ;
-COMPONENTS 13 ;
+COMPONENTS 15 ;
     - g_chan\[0\].u_deint/u_di64/u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 489120 1111320 ) N ;
     - g_chan\[0\].u_deint/u_di32/u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 1276320 1111320 ) N ;
     - g_chan\[1\].u_deint/u_di64/u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1732800 1111320 ) N ;
@@ -18,6 +18,8 @@ COMPONENTS 13 ;
     - u_cw/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 2251200 457380 ) N ;
     - u_traceback/state_q_reg sg13g2_sdfrbpq_1 + PLACED ( 1600320 430920 ) N ;
     - u_sym_in/count_q_reg sg13g2_sdfrbpq_1 + PLACED ( 100320 60480 ) N ;
+    - g_engine\[5\].u_engine/_1234_ sg13g2_nand2_1 + PLACED ( 1600320 1000080 ) N ;
+    - u_dec_out/_45_ sg13g2_inv_1 + PLACED ( 1000320 540540 ) N ;
 END COMPONENTS
 PINS 6 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
