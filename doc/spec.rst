@@ -610,23 +610,37 @@ control         south   ``s_axil_*``    7.8 ns     aclk, in and out, func and st
 
 The partition's budgets are written against its own clock pin, so its clock
 insertion delay counts inside them (design review R4). The top takes at most
-1.0 ns into ``u_core`` and 1.2 ns out of it through the clamps. The ``dec_out``
-and ``ts_out`` port registers sit at the partition's south pins on a short,
-early branch of its tree, and the top's tree reaches the partition's clock pin
-within 500 ps of the strip's port registers. Hold on strip-to-partition paths is
-repaired inside the partition, whose minimum input delays carry the margin.
+1.0 ns into ``u_core`` and 1.2 ns out of it through the clamps. Each output
+port register of the partition is placed beside its output buffer at the south
+pins, and the top's tree reaches the partition's clock pin within 500 ps of the
+strip's port registers. Hold on strip-to-partition paths is repaired inside the
+partition, whose minimum input delays carry the margin.
 
-The partition's tree came out at 2.85 ns of mean insertion at the slow corner,
-well above the 1.5 to 2 ns that the split assumed. Sign-off holds registers on
-port paths within 0.5 ns of the mean, so ``dec_out`` can launch no earlier than
-about 2.35 ns after the pin, which leaves about 0.55 ns for clock-to-output and
-the output buffer. The ``dec_*`` port registers are therefore placed at their
-output buffers, and the long wire moves to the stage into them, which has over
-6 ns of slack. At the top the tree builder must not balance the strip to the
-partition's insertion delay from its timing view, because the partition's
-budgets assume the strip launches near its pin. The gate ``u_core_cg`` drives
-the 0.19 pF clock pin through its own ``sg13g2_buf_16`` and is fed from the
-tree net that puts the pin at the strip's mean arrival.
+Sign-off holds every register on a port path within 0.5 ns of the mean clock
+arrival. Only the registers of outputs that have under 0.5 ns of slack with
+their leaf's clock go on an early branch of the partition's tree, 0.15 to
+0.25 ns ahead of the mean, at most eight to a buffer within 100 um. In
+practice these are the ``dec_*`` registers. Any other port register that the
+tree puts more than 0.3 ns from the mean at the slow or the fast corner gets a
+branch of its own at the mean. Clock gates on port paths stay where the tree
+builder puts them.
+
+The SRAMs are not balanced by the tree builder. It would bring them to the
+registers' arrival through chains of delay buffers, and a read takes 7.6 ns
+from clock to output at the slow corner, so the read registers' own skew comes
+straight out of the 8.7 ns period. The macros' clock pins leave the clock net
+before the tree is built, and after it each macro hangs on a buffer of its own,
+fed from the nearest tree net that puts it 0.25 to 0.6 ns ahead of the mean
+register. The write side has over 2 ns to spare, and the macros' input hold
+times (up to 1.3 ns at the fast corner) gain from the early clock too. Without
+the macros the tree needs 29 delay buffers instead of 119, and its mean
+insertion at the slow corner falls from 2.85 ns to 1.94 ns.
+
+At the top the tree builder must not balance the strip to the partition's
+insertion delay from its timing view, because the partition's budgets assume
+the strip launches near its pin. The gate ``u_core_cg`` drives the 0.19 pF
+clock pin through its own ``sg13g2_buf_16`` and is fed from the tree net that
+puts the pin at the strip's mean arrival.
 
 Test
 ====
