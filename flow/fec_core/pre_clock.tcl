@@ -26,3 +26,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM clock pins off the tree: [llength $::sram_clock_pins]"
+
+# the tree is built for the clock's own layers, as global routing takes them
+set_wire_rc -clock -layers {Metal4 Metal5}
