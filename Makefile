@@ -19,9 +19,9 @@ orfs = mkdir -p $(BUILD)/$(1) && \
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
-# the partition's final result: its third ECO round (the base variant
-# before the ECO, for early views)
-CORE_VARIANT ?= eco3
+# the partition's final result: the ECO stage's variant (the base variant
+# before it, for early views)
+CORE_VARIANT ?= eco
 core_final = $(BUILD)/fec_core/results/ihp-sg13g2/fec_core/$(CORE_VARIANT)
 
 # ORFS does not see a changed outline: when the derived outline differs from
@@ -43,14 +43,19 @@ LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(foreach macro,1P_512x64 1P_512x32 2P_512x32,$(SRAM_LEF)/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
 
 .PHONY: all top-netlist $(addprefix core-,$(STAGES)) $(addprefix top-,$(STAGES)) \
-	core-abstract core-counts top-counts core-eco core-eco2 core-eco3 top-eco top-north-taps core-timing top-timing outline check-floorplan check-floorplan-bad \
+	core-build top-build core-abstract core-counts top-counts core-eco core-timing top-timing outline check-floorplan check-floorplan-bad \
 	flat-inputs flat-timing flat-timing-bad early ci-flow clean-core clean-top
 
-# Both levels in order: the outline needs both counts before the partition's
-# floorplan, and the top needs the partition's views
+# Both levels in order: the top needs the partition's views
 all:
+	$(MAKE) --no-print-directory core-build
+	$(MAKE) --no-print-directory top-build
+
+core-build:
 	$(MAKE) --no-print-directory -j1 core-synth top-netlist
-	$(MAKE) --no-print-directory -j1 core-floorplan core-place core-cts core-route core-finish core-eco core-eco2 core-eco3 core-abstract
+	$(MAKE) --no-print-directory -j1 core-floorplan core-place core-cts core-route core-finish core-eco core-abstract
+
+top-build:
 	$(MAKE) --no-print-directory -j1 top-synth top-floorplan top-place top-cts top-route top-finish
 
 # partition
@@ -158,36 +163,16 @@ flat-timing-bad: flat-inputs
 	grep -q "missing input .*fec_core_slow.spef" $(FLAT_DIR)/bad/missing_spef.log || { echo "not caught: missing SPEF"; exit 1; }
 	@echo "flat_timing.tcl failed both bad cases for their planted faults"
 
-# Three ECO rounds on the routed partition, each timed with sign-off's
-# extraction of the layout it starts from: the routed run (variant base) to
-# eco, eco to eco2, and eco2 to eco3, the partition's final result
+# The ECO stage on the routed partition, timed with sign-off's extraction of
+# it: targets found by class, fixed, rerouted and checked again on its own
+# extraction; a layout without targets is written unchanged
 ECO_SPEF := build/signoff_runs/fec_core.routed
-ECO2_SPEF := build/signoff_runs/fec_core.eco
-ECO3_SPEF := build/signoff_runs/fec_core.eco2
 eco_results = $(BUILD)/fec_core/results/ihp-sg13g2/fec_core/$(1)
 core-eco:
 	signoff run signoff/fec_core.toml --only parasitics -D variant=base --out $(ECO_SPEF)
-	$(call orfs,fec_core,run RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics ECO_VARIANT=eco)
+	$(call orfs,fec_core,run FLOW_VARIANT=base RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics ECO_VARIANT=eco)
 	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=eco)
 	cp $(call eco_results,eco)/6_1_fill.sdc $(call eco_results,eco)/6_final.sdc
-core-eco2:
-	signoff run signoff/fec_core.toml --only parasitics -D variant=eco --out $(ECO2_SPEF)
-	$(call orfs,fec_core,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco2.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO2_SPEF)/parasitics ECO_VARIANT=eco2)
-	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=eco2)
-	cp $(call eco_results,eco2)/6_1_fill.sdc $(call eco_results,eco2)/6_final.sdc
-core-eco3:
-	signoff run signoff/fec_core.toml --only parasitics -D variant=eco2 --out $(ECO3_SPEF)
-	$(call orfs,fec_core,run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/fec_core/eco3.tcl ECO_SPEF_DIR=$(CURDIR)/$(ECO3_SPEF)/parasitics ECO_VARIANT=eco3)
-	$(call orfs,fec_core,do-6_report do-gds FLOW_VARIANT=eco3)
-	cp $(call eco_results,eco3)/6_1_fill.sdc $(call eco_results,eco3)/6_final.sdc
-top-eco:
-	$(call orfs,fec_top,run RUN_SCRIPT=$(CURDIR)/flow/fec_top/eco.tcl)
-
-# North supply taps on a top floorplanned before taps.tcl placed them, then
-# its GDS again (a no-op on a top that has them)
-top-north-taps:
-	$(call orfs,fec_top,run RUN_SCRIPT=$(CURDIR)/flow/fec_top/north_taps.tcl)
-	$(call orfs,fec_top,do-gds)
 
 # outline as derived from the counts (or the estimate before them)
 outline:
@@ -199,8 +184,10 @@ TOP_PLACED ?= 3_place.odb
 check-floorplan:
 	status=0; \
 	$(PYTHON) scripts/check_floorplan.py --level fec_core --config flow/fec_core/config.mk \
-		--odb $(call results,fec_core)/$(CORE_PLACED) | tee $(BUILD)/fec_core/check_floorplan.log || status=1; \
-	$(if $(wildcard $(call results,fec_top)/$(TOP_PLACED)),$(PYTHON) scripts/check_floorplan.py --level fec_top \
+		--odb $(call results,fec_core)/$(CORE_PLACED) \
+		$(if $(TOP_REQUIRED)$(wildcard $(call results,fec_top)/$(TOP_PLACED)),--top-odb $(call results,fec_top)/$(TOP_PLACED)) \
+		| tee $(BUILD)/fec_core/check_floorplan.log || status=1; \
+	$(if $(TOP_REQUIRED)$(wildcard $(call results,fec_top)/$(TOP_PLACED)),$(PYTHON) scripts/check_floorplan.py --level fec_top \
 		--config flow/fec_top/config.mk --odb $(call results,fec_top)/$(TOP_PLACED) \
 		| tee $(BUILD)/fec_top/check_floorplan.log || status=1;) \
 	exit $$status
@@ -208,7 +195,8 @@ check-floorplan:
 # A placed partition that breaks the targets on purpose: the check must fail,
 # and on each of the faults that the case holds
 BAD_CASE := tests/cases/floorplan_bad
-BAD_FAULTS := "macro orientation" "keep-outs" "pin sides" "signal routing up to Metal5" "grid on Metal5" "chain 0"
+BAD_FAULTS := "macro orientation" "keep-outs" "pin sides" "signal routing up to Metal5" "grid on Metal5" "chain 0" \
+	"loop cluster clear of the macros" "loop cluster in the L" "utilization over both levels"
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	@$(PYTHON) scripts/check_floorplan.py --level fec_core --def $(BAD_CASE)/fec_core.def \
@@ -252,7 +240,7 @@ bench-core:
 # The test command of the README, which CI runs. The benches of both levels
 # and the partition's flow run side by side, each with a third of the cores.
 CI_SHARE ?= 5
-ci: model-test xreset xreset-bad ir-sum-bad
+ci: model-test xreset xreset-bad ir-sum-bad check-power-sources-bad antenna-strict-bad bench-mutant
 	$(MAKE) --no-print-directory -j3 bench-top bench-core ci-flow NUM_CORES=$(CI_SHARE) SIGNOFF_CORES=$(CI_SHARE)
 
 clean-core:
@@ -260,18 +248,27 @@ clean-core:
 clean-top:
 	rm -rf $(BUILD)/fec_top
 
-# Sign-off of both levels from a clean checkout: the back end of each level,
-# the command at each level, then the project's own checks on the final
-# netlists. Every step runs even when an earlier one fails, and the target
-# fails if any did.
-SIGNOFF_STEPS := signoff-core signoff-top signoff-flat check-floorplan-final gate-scan gate-standby gate-bist xreset ir-sum
+# Sign-off of both levels from a clean checkout. The partition's sign-off
+# runs beside the top's build, and the gate-level simulations beside the
+# top's sign-off. Every step runs even when an earlier one fails, each with its
+# log and its time in build/steps, and the target fails if any did.
+STEPS := build/steps
+step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(STEPS)/$(firstword $(1)).log 2>&1; status=$$?; \
+	echo "$(firstword $(1)) $$status $$(date -d @$$start +%H:%M) $$(( $$(date +%s) - start ))" >> $(STEPS)/times.txt; \
+	if [ $$status -ne 0 ]; then echo $(firstword $(1)) >> $(STEPS)/failed.txt; fi
 .PHONY: signoff signoff-core signoff-top signoff-flat check-floorplan-final
 signoff:
-	$(MAKE) --no-print-directory all
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+	rm -rf $(STEPS) && mkdir -p $(STEPS) && git rev-parse HEAD > $(STEPS)/commit.txt
+	$(call step,core-build NUM_CORES=8)
+	( $(call step,signoff-core SIGNOFF_CORES=8) ) & \
+	( $(call step,top-build NUM_CORES=4); $(call step,check-power-sources); $(call step,check-floorplan-final) ); wait
+	( $(call step,signoff-top SIGNOFF_CORES=8) ) & \
+	( $(call step,gate-scan); $(call step,gate-standby); $(call step,gate-bist); $(call step,xreset) ); wait
+	$(call step,signoff-flat NUM_CORES=8)
+	$(call step,ir-sum)
+	@cat $(STEPS)/times.txt
+	@if [ -s $(STEPS)/failed.txt ]; then echo "make signoff: failed: $$(cat $(STEPS)/failed.txt | xargs)"; exit 1; fi
+	@echo "make signoff: every step passed"
 
 signoff-core:
 	signoff run signoff/fec_core.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/fec_core/signoff.log
@@ -284,7 +281,7 @@ signoff-flat:
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final FLAT_SLACK_LIMIT=0
 
 check-floorplan-final:
-	$(MAKE) --no-print-directory check-floorplan CORE_PLACED=../$(CORE_VARIANT)/6_final.odb TOP_PLACED=6_final.odb
+	$(MAKE) --no-print-directory check-floorplan CORE_PLACED=../$(CORE_VARIANT)/6_final.odb TOP_PLACED=6_final.odb TOP_REQUIRED=1
 
 # Outline that 53% utilization gives, from the routed areas of both levels
 .PHONY: outline-final

@@ -6,10 +6,10 @@ design = "designs/fec_core.json"
 # 48,000 placed cells and nine SRAMs: every tool gets three times its time-out
 patience = 3
 
-# The final layout is the third ECO round's (variant eco3). Variant base is
-# the routed run, and eco and eco2 the layouts of the first two rounds.
+# The final layout is the ECO stage's (variant eco), and variant base the
+# routed run that it starts from
 [vars]
-variant = "eco3"
+variant = "eco"
 
 [files]
 synth = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/1_2_yosys.v"
@@ -120,14 +120,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the 8 chains are stitched by location after the first global placement; the RTL ties scan_out low"
 
+# the kit's density rules, on the layout with its metal fill
+[decks]
+density = true
+
 # Taps from the chip's grid, three each for VDD (VDD_SW at the top) and VSS
-# on the north and south edges. The flow records them on the straps of the
-# current outline (build/flow/fec_core/power_sources.toml); these are from
-# the three-channel outline of 2,815.68 by 1,260.08 um.
+# on the north and south edges, as the flow records them on the straps
+# (build/flow/fec_core/power_sources.toml; make power-sources copies them in,
+# make check-power-sources compares)
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 435.08, 1259.08], ["TopMetal1", 435.08, 1.00], ["TopMetal1", 1425.08, 1259.08], ["TopMetal1", 1425.08, 1.00], ["TopMetal1", 2325.08, 1259.08], ["TopMetal1", 2325.08, 1.00]]
-sources.VSS = [["TopMetal1", 480.08, 1259.08], ["TopMetal1", 480.08, 1.00], ["TopMetal1", 1380.08, 1259.08], ["TopMetal1", 1380.08, 1.00], ["TopMetal1", 2370.08, 1259.08], ["TopMetal1", 2370.08, 1.00]]
+sources.VDD = [["TopMetal1", 525.08, 1296.88], ["TopMetal1", 525.08, 1.00], ["TopMetal1", 1425.08, 1296.88], ["TopMetal1", 1425.08, 1.00], ["TopMetal1", 2415.08, 1296.88], ["TopMetal1", 2415.08, 1.00]]
+sources.VSS = [["TopMetal1", 480.08, 1296.88], ["TopMetal1", 480.08, 1.00], ["TopMetal1", 1470.08, 1296.88], ["TopMetal1", 1470.08, 1.00], ["TopMetal1", 2460.08, 1296.88], ["TopMetal1", 2460.08, 1.00]]
 
 # A whole field after a mid-field relock: the only run that reaches a field
 # boundary falling inside a byte batch. It takes about 10 s, so it stands

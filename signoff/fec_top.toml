@@ -95,9 +95,9 @@ load_ff = 10
 # the partition, from its own run
 [[macro]]
 name = "fec_core"
-lef = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3/fec_core.lef"
-gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3/6_final.gds"
-lib = { slow = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3/fec_core_slow.lib", fast = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3/fec_core_fast.lib", typical = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3/fec_core_typ.lib" }
+lef = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core.lef"
+gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/6_final.gds"
+lib = { slow = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_slow.lib", fast = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_fast.lib", typical = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_typ.lib" }
 
 # SRAMs inside the partition
 [[macro]]
@@ -154,16 +154,19 @@ scheme = "synchroniser"
 from = ["pwr_rail_good"]
 reason = "an outside pin, the board's report of VDD_SW"
 
+# the kit's density rules, on the layout with its metal fill
+[decks]
+density = true
+
 # Taps: VDD four times within the strip, VDD_SW and VSS three times each on
 # the south edge and three times on the north edge, where the partition's
-# straps continue to the die's edge. The flow records them on the straps of
-# the current outline (build/flow/fec_top/power_sources.toml); these are from
-# the three-channel outline of 2,835.84 by 1,432.62 um.
+# straps continue to the die's edge, as the flow records them
+# (build/flow/fec_top/power_sources.toml)
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 377.66, 81.27], ["TopMetal1", 1097.66, 81.27], ["TopMetal1", 1727.66, 81.27], ["TopMetal1", 2447.66, 81.27]]
-sources.VDD_SW = [["TopMetal1", 445.16, 1.00], ["TopMetal1", 1435.16, 1.00], ["TopMetal1", 2335.16, 1.00], ["TopMetal1", 445.16, 1431.62], ["TopMetal1", 1435.16, 1431.62], ["TopMetal1", 2335.16, 1431.62]]
-sources.VSS = [["TopMetal1", 490.16, 1.00], ["TopMetal1", 1390.16, 1.00], ["TopMetal1", 2380.16, 1.00], ["TopMetal1", 490.16, 1431.62], ["TopMetal1", 1390.16, 1431.62], ["TopMetal1", 2380.16, 1431.62]]
+sources.VDD = [["TopMetal1", 377.66, 83.16], ["TopMetal1", 1097.66, 83.16], ["TopMetal1", 1817.66, 83.16], ["TopMetal1", 2537.66, 83.16]]
+sources.VDD_SW = [["TopMetal1", 535.16, 1.00], ["TopMetal1", 1435.16, 1.00], ["TopMetal1", 2425.16, 1.00], ["TopMetal1", 535.16, 1473.20], ["TopMetal1", 1435.16, 1473.20], ["TopMetal1", 2425.16, 1473.20]]
+sources.VSS = [["TopMetal1", 490.16, 1.00], ["TopMetal1", 1480.16, 1.00], ["TopMetal1", 2470.16, 1.00], ["TopMetal1", 490.16, 1473.20], ["TopMetal1", 1480.16, 1473.20], ["TopMetal1", 2470.16, 1473.20]]
 
 # A whole field after a mid-field relock: the only run that reaches a field
 # boundary falling inside a byte batch. It takes about 10 s, so it stands

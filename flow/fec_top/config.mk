@@ -9,7 +9,7 @@ include $(LEVEL_DIR)/../lib/common.mk
 
 # The partition's views, from its own run after its ECO round. CORE_VIEWS may name a copy of its
 # LEF and Liberty written elsewhere, while the partition's own run goes on.
-CORE_RESULTS ?= $(PROJECT_ROOT)/build/flow/fec_core/results/ihp-sg13g2/fec_core/eco3
+CORE_RESULTS ?= $(PROJECT_ROOT)/build/flow/fec_core/results/ihp-sg13g2/fec_core/eco
 CORE_VIEWS ?= $(CORE_RESULTS)
 export ADDITIONAL_LEFS = $(CORE_VIEWS)/fec_core.lef
 # The SRAMs' typical views only let synthesis read the partition's wrappers,
@@ -61,3 +61,7 @@ export CAP_MARGIN = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -no_insertion_delay
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+
+# route: antenna diodes at the partition's edge, whose abstract has no
+# antenna values, ahead of the shared layer adjustments
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/boundary_diodes.tcl
