@@ -53,10 +53,10 @@ all:
 
 core-build:
 	$(MAKE) --no-print-directory -j1 core-synth top-netlist
-	$(MAKE) --no-print-directory -j1 core-floorplan core-place core-cts core-route core-finish core-eco core-abstract
+	$(MAKE) --no-print-directory -j1 core-floorplan core-place core-cts core-route core-finish core-eco core-fill core-abstract
 
 top-build:
-	$(MAKE) --no-print-directory -j1 top-synth top-floorplan top-place top-cts top-route top-finish
+	$(MAKE) --no-print-directory -j1 top-synth top-floorplan top-place top-cts top-route top-finish top-fill
 
 # partition
 core-synth:
@@ -240,7 +240,7 @@ bench-core:
 # The test command of the README, which CI runs. The benches of both levels
 # and the partition's flow run side by side, each with a third of the cores.
 CI_SHARE ?= 5
-ci: model-test xreset xreset-bad ir-sum-bad check-power-sources-bad antenna-strict-bad bench-mutant
+ci: model-test xreset xreset-bad ir-sum-bad check-power-sources-bad antenna-strict-bad fill-bad bench-mutant
 	$(MAKE) --no-print-directory -j3 bench-top bench-core ci-flow NUM_CORES=$(CI_SHARE) SIGNOFF_CORES=$(CI_SHARE)
 
 clean-core:

@@ -564,6 +564,19 @@ these points. Static drop is linear in current, so 2% at 1.25 times the peak
 workload is 1.6% at the peak workload; the partition takes 1.2% and the top
 0.4% on every rail.
 
+Metal fill
+----------
+
+Each level's GDS is filled after the flow (``make core-fill`` and ``make
+top-fill``) on the kit's fill datatype for Activ and Metal1 to Metal5, in the
+level's own top cell. The free area, at least 0.5 um from any drawn metal or
+via and 1.6 um outside every placed cell for Activ, is cut into pieces of at
+most 4 um, and each 40 um bin keeps only enough of them to reach 50% on metal
+or 45% on Activ. The SRAMs keep fill off the layers that they use, and the
+partition keeps the top's fill off every layer because it carries its own.
+TopMetal2 belongs to the chip and gets no fill at either level, so its
+density rule (TM2.c, 25% of the die) is left to the chip's grid and fill.
+
 Outline from the first full pass
 --------------------------------
 
@@ -590,8 +603,8 @@ synthesis, 2,815.68 by 1,409.94 um of core (the die 2,835.84 by 1,432.62 um),
 which the used area fills to 56.2%. That outline assumed 15% of growth from
 the scan netlist to the routed one, and the routed standard cells came out 31%
 above the scan netlist (hold buffers on the boundary inputs, the tree, and the
-ECO round). The die of 2,923.20 by 1,474.20 um is the one proposed for the
-die-area limit.
+ECO round). Both levels are now built on the outline at 53%, whose die of
+2,923.20 by 1,474.20 um is the die-area goal.
 
 Port budgets
 ============

@@ -14,7 +14,7 @@ variant = "eco"
 [files]
 synth = "build/flow/fec_core/results/ihp-sg13g2/fec_core/base/1_2_yosys.v"
 odb = "build/flow/fec_core/results/ihp-sg13g2/fec_core/$variant/6_final.odb"
-gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/$variant/6_final.gds"
+gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/$variant/6_fill.gds"
 
 # modes
 [[mode]]

@@ -9,7 +9,7 @@ related_clocks = [["aclk", "clk"]]
 [files]
 synth = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/1_2_yosys.v"
 odb = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.odb"
-gds = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.gds"
+gds = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_fill.gds"
 
 # modes
 [[mode]]
@@ -96,7 +96,7 @@ load_ff = 10
 [[macro]]
 name = "fec_core"
 lef = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core.lef"
-gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/6_final.gds"
+gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/6_fill.gds"
 lib = { slow = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_slow.lib", fast = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_fast.lib", typical = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_typ.lib" }
 
 # SRAMs inside the partition

@@ -49,5 +49,11 @@ export CTS_BUF_DISTANCE = 500
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_clock.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 
+# Route without repair at global routing. Its hold repair re-estimates the
+# routes after every buffer: on 1,100 hold endpoints it took ten iterations
+# a minute and had not ended after 45 minutes. The ECO stage repairs on
+# sign-off's extraction of the routed layout instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # finish: metal fill before the GDS
 export USE_FILL = 1

@@ -17,7 +17,7 @@ export ADDITIONAL_LEFS = $(CORE_VIEWS)/fec_core.lef
 export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(CORE_VIEWS)/fec_core_slow.lib
 export ADDITIONAL_FAST_LIBS = $(CORE_VIEWS)/fec_core_fast.lib
-export ADDITIONAL_GDS = $(CORE_RESULTS)/6_final.gds $(SRAM_GDS)
+export ADDITIONAL_GDS = $(CORE_RESULTS)/6_fill.gds $(SRAM_GDS)
 
 # synthesis: the partition is hardened, so its RTL is read as a black box
 export VERILOG_FILES ?= $(RTL_FILES)
