@@ -56,5 +56,12 @@ export SETUP_SLACK_MARGIN = 0.05
 # route and finish: fill cells only, decaps break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# Metal fill without TopMetal2, which belongs to the chip. The GDS fill step
+# leaves that layer empty, and the database must hold the same shapes. The
+# platform sets the variable after this file, hence the override.
+FILL_RULES := $(PROJECT_ROOT)/build/flow/fill.json
+$(shell mkdir -p $(dir $(FILL_RULES)) && python3 $(FLOW_LIB)/fill_config.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(FILL_RULES))
+override export FILL_CONFIG = $(FILL_RULES)
+
 # the flow's SDC again after the tree, under a name that survives the stage
 export LEVEL_SDC = $(SDC_FILE)
