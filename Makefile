@@ -260,9 +260,9 @@ step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(STEPS)/$(firstw
 signoff:
 	rm -rf $(STEPS) && mkdir -p $(STEPS) && git rev-parse HEAD > $(STEPS)/commit.txt
 	$(call step,core-build NUM_CORES=8)
-	( $(call step,signoff-core SIGNOFF_CORES=8) ) & \
+	( $(call step,signoff-core SIGNOFF_CORES=8 SIGNOFF_RECORD=--record) ) & \
 	( $(call step,top-build NUM_CORES=4); $(call step,check-power-sources); $(call step,check-floorplan-final) ); wait
-	( $(call step,signoff-top SIGNOFF_CORES=8) ) & \
+	( $(call step,signoff-top SIGNOFF_CORES=8 SIGNOFF_RECORD=--record) ) & \
 	( $(call step,gate-scan); $(call step,gate-standby); $(call step,gate-bist); $(call step,xreset) ); wait
 	$(call step,signoff-flat NUM_CORES=8)
 	$(call step,ir-sum)
@@ -271,10 +271,10 @@ signoff:
 	@echo "make signoff: every step passed"
 
 signoff-core:
-	signoff run signoff/fec_core.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/fec_core/signoff.log
+	signoff run signoff/fec_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD)/fec_core/signoff.log
 
 signoff-top:
-	signoff run signoff/fec_top.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/fec_top/signoff.log
+	signoff run signoff/fec_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD)/fec_top/signoff.log
 
 # flat timing on the routed netlists with sign-off's parasitics
 signoff-flat:
