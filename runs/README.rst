@@ -22,4 +22,7 @@ run    what                                  stage         setup WNS    setup TN
                                                            sign-off                  off                        finished    56.2% of the top core
 009    partition ECO rounds 2 and 3, final   GDS           +0.080 ns    0            +0.064 ns      n/a         0, both     1.093 mm2 cells, both levels;
        sign-off of both levels (PASS)                      sign-off                  sign-off                   levels      56.2% of the top core
+010    both levels on the 53% outline from   GDS           +0.186 ns    0            +0.002 ns      0           fill, TM2   1.003 mm2 partition cells; 52.2%
+       a clean checkout, fixes at cause                    sign-off                  sign-off                   fill (see   over both levels
+                                                                                                                record)
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================

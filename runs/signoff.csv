@@ -1,19 +1,19 @@
 name,figure,value
 fec_core,bench_decision_latency_cycles,5
 fec_core,bench_msym_per_s,43.128
-fec_core,cell_area_um2,1.03785e+06
-fec_core,core_area_um2,3.45543e+06
-fec_core,die_area_um2,3.54798e+06
-fec_core,excepted_endpoints,3592
+fec_core,cell_area_um2,1.00286e+06
+fec_core,core_area_um2,3.67239e+06
+fec_core,die_area_um2,3.7678e+06
+fec_core,excepted_endpoints,3574
 fec_core,exceptions,6
-fec_core,hold_slack_ns,0.08826
+fec_core,hold_slack_ns,0.0019
 fec_core,max_delays_ns,40
 fec_core,period_ns,8.695
-fec_core,power_mw,47.6914
-fec_core,setup_slack_ns,0.080186
+fec_core,power_mw,44.1021
+fec_core,setup_slack_ns,0.185926
 fec_core,synth_cells,38737
-fec_core,timed_endpoints,40473
-fec_core,wire_length_um,2.43963e+06
+fec_core,timed_endpoints,40464
+fec_core,wire_length_um,2.33181e+06
 fec_top,bench_decision_latency_cycles,5
 fec_top,bench_msym_per_s,43.128
 fec_top,cell_area_um2,54925.5
