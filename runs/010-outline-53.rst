@@ -222,7 +222,9 @@ branch does, and it was not made in this run.
 The LVS miss has its fix committed (4314702): the flow's own metal fill now
 leaves TopMetal2 out, so the database and the filled GDS agree.
 
-Own checks on the final databases and netlists, all passed: the floorplan
+Own checks on the final databases and netlists, all passed: flat timing
+across both levels with sign-off's parasitics (setup +0.100 ns at slow, hold
++0.007 ns at fast), the floorplan
 and scan check (52.2% over both levels, window 52 to 54%; loop cluster clear
 of the macros and in its L), the supply taps against the flow's record at
 both levels, the four-state reset simulation, and the gate-level scan shift
