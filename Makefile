@@ -276,6 +276,20 @@ signoff-core:
 signoff-top:
 	signoff run signoff/fec_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD)/fec_top/signoff.log
 
+# Release bars at both levels, on the layouts that make signoff built and
+# against the figures that it recorded. Each run has a folder of its own, so
+# that the top's levels check reads the partition's recorded run.
+.PHONY: release
+release:
+	mkdir -p $(SIGNOFF_RUNS)
+	( signoff run signoff/fec_core.toml --release -j 8 --out $(SIGNOFF_RUNS)/fec_core.release \
+		> $(SIGNOFF_RUNS)/fec_core.release.log 2>&1; echo $$? > $(SIGNOFF_RUNS)/fec_core.release.status ) & \
+	( signoff run signoff/fec_top.toml --release -j 6 --out $(SIGNOFF_RUNS)/fec_top.release \
+		> $(SIGNOFF_RUNS)/fec_top.release.log 2>&1; echo $$? > $(SIGNOFF_RUNS)/fec_top.release.status ) & \
+	wait
+	tail -n 3 $(SIGNOFF_RUNS)/fec_core.release.log $(SIGNOFF_RUNS)/fec_top.release.log
+	[ "$$(cat $(SIGNOFF_RUNS)/fec_core.release.status)" = 0 ] && [ "$$(cat $(SIGNOFF_RUNS)/fec_top.release.status)" = 0 ]
+
 # flat timing on the routed netlists with sign-off's parasitics
 signoff-flat:
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final FLAT_SLACK_LIMIT=0

@@ -574,8 +574,16 @@ via and 1.6 um outside every placed cell for Activ, is cut into pieces of at
 most 4 um, and each 40 um bin keeps only enough of them to reach 50% on metal
 or 45% on Activ. The SRAMs keep fill off the layers that they use, and the
 partition keeps the top's fill off every layer because it carries its own.
-TopMetal2 belongs to the chip and gets no fill at either level, so its
-density rule (TM2.c, 25% of the die) is left to the chip's grid and fill.
+TopMetal2 belongs to the chip and gets no fill at either level.
+
+The kit's density rules are judged on the chip, not on this block. Their
+global TopMetal2 density (TM2.c, 25% of the die) can only be met by the chip's
+grid and fill, and sign-off runs the density rules as one set. The fill step
+therefore checks its own result (``scripts/fill_gds.py check``): every filled
+layer must reach the kit's global minimum and its minimum in every 800 um
+window, stay under the maximum, and keep the fill shapes' width and spacing
+rules. On the partition of run 010 the kit's density deck passed every rule
+except TM2.c.
 
 Outline from the first full pass
 --------------------------------

@@ -33,7 +33,7 @@ top-fill:
 	@$(call fill_run,$(TOP_FILL_IN),$(TOP_FILL_OUT),$(if $(TOP_FILL_PARTITION),--partition $(TOP_FILL_PARTITION)))
 
 # The planted case (tests/cases/fill_bad/plant.py) lies under every density
-# minimum and has one fill fault on each of six layers: the check must fail
+# minimum and has one fill fault on each of seven layers: the check must fail
 # on each of them, and on a file that is not there.
 FILL_BAD := tests/cases/fill_bad
 FILL_BAD_DIR := build/fill/bad

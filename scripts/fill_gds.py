@@ -232,11 +232,23 @@ def fill_pieces(layout, free, slit):
     for y in range(box.bottom - box.bottom % pitch, box.top + pitch, pitch):
         slits.insert(db.Box(box.left - pitch, y, box.right + pitch, y + slit))
     pieces = (pieces - slits).sized(-half).sized(half)
+
     # Pieces of two free areas can meet at a corner, and the opening leaves
-    # a few steps narrower than the rule: drop those pieces.
-    faults = pieces.space_check(slit).polygons()
-    faults += pieces.width_check(um(layout, RULE_WIDTH)).polygons()
+    # a few steps narrower than the rule: drop those pieces. Where two
+    # keep-outs meet corner to corner, the pieces on either side touch at a
+    # point and the markers there have no area, so grow them by one dbu or no
+    # piece interacts with them.
+    faults = pieces.space_check(slit).polygons(1)
+    faults += pieces.width_check(um(layout, RULE_WIDTH)).polygons(1)
     return pieces - pieces.interacting(faults)
+
+
+def rule_faults(layout, pieces):
+    """Width and space faults of the pieces alone, as the check counts them."""
+    merged = pieces.dup()
+    merged.merge()
+    return (merged.width_check(um(layout, RULE_WIDTH)).count()
+            + merged.space_check(um(layout, RULE_SPACE)).count())
 
 
 def thin(layout, top, pieces, areas, target):
@@ -316,6 +328,9 @@ def fill(args):
         free = chip - keepout - trans
         offered = fill_pieces(layout, free, SLIT["Metal"])
         pieces = thin(layout, top, offered, areas, TARGET["Metal"])
+        faults = rule_faults(layout, pieces)
+        if faults:
+            raise RuntimeError(f"{name}: {faults} width or space faults among the fill pieces")
         top.shapes(layout.layer(number, FILL_DATATYPE)).insert(pieces)
         report_density(name, layout, top, areas, rules[name][6], "after ")
         print(f"  {name:9s} {pieces.count()} pieces of {offered.count()} offered,"
@@ -333,6 +348,9 @@ def fill(args):
     free = chip - keepout
     offered = fill_pieces(layout, free, SLIT["Activ"])
     pieces = thin(layout, top, offered, areas, TARGET["Activ"])
+    faults = rule_faults(layout, pieces)
+    if faults:
+        raise RuntimeError(f"Activ: {faults} width or space faults among the fill pieces")
     top.shapes(layout.layer(ACTIV, FILL_DATATYPE)).insert(pieces)
     report_density("Activ", layout, top, areas, rules["Activ"][6], "after ")
     print(f"  {'Activ':9s} {pieces.count()} pieces of {offered.count()} offered,"

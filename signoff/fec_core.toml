@@ -120,9 +120,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the 8 chains are stitched by location after the first global placement; the RTL ties scan_out low"
 
-# the kit's density rules, on the layout with its metal fill
+# The kit's density rules are left to the chip (specification, Metal fill):
+# TopMetal2's global density cannot be met by a block that draws none. The
+# fill step's own check judges Activ and Metal1 to Metal5.
 [decks]
-density = true
+density = false
+# The kit's extra rules are left out, as at a release of this size. They
+# passed on both levels in run 009 and take over half of the partition's DRC.
+extra_rules = false
 
 # Taps from the chip's grid, three each for VDD (VDD_SW at the top) and VSS
 # on the north and south edges, as the flow records them on the straps

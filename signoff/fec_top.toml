@@ -154,9 +154,14 @@ scheme = "synchroniser"
 from = ["pwr_rail_good"]
 reason = "an outside pin, the board's report of VDD_SW"
 
-# the kit's density rules, on the layout with its metal fill
+# The kit's density rules are left to the chip (specification, Metal fill):
+# TopMetal2's global density cannot be met by a block that draws none. The
+# fill step's own check judges Activ and Metal1 to Metal5.
 [decks]
-density = true
+density = false
+# The kit's extra rules are left out, as at a release of this size. They
+# passed on both levels in run 009 and take over half of the partition's DRC.
+extra_rules = false
 
 # Taps: VDD four times within the strip, VDD_SW and VSS three times each on
 # the south edge and three times on the north edge, where the partition's

@@ -9,6 +9,49 @@ source $::env(FLOW_LIB)/clock_edit.tcl
 set block [ord::get_db_block]
 set ::buffer_delay 0.16e-9
 
+# Tree buffers displaced from their loads
+# The builder sets some branch buffers over an SRAM row, and legalization
+# then moves them to the nearest free row: one drove its four leaf buffers
+# from 670 um away and came out 0.77 ns late once routed. Each buffer of the
+# register tree that lies over 50 um outside its loads' box moves onto the
+# load nearest its driver, leaves first so that parents see their children
+# where they end up.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*_clk_regs [$inst getName]]} continue
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && [set driver [driver_iterm $net]] ne ""} {
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  lappend tree_buffers [list $inst $depth]
+}
+set displaced 0
+foreach entry [lsort -integer -decreasing -index 1 $tree_buffers] {
+  set inst [lindex $entry 0]
+  set loads [sink_iterms [[$inst findITerm X] getNet]]
+  set driver [driver_iterm [[$inst findITerm A] getNet]]
+  if {![llength $loads] || $driver eq ""} continue
+  set xs [lmap iterm $loads { lindex [dbu_point $iterm] 0 }]
+  set ys [lmap iterm $loads { lindex [dbu_point $iterm] 1 }]
+  lassign [$inst getLocation] x y
+  set outside [expr {max([tcl::mathfunc::min {*}$xs] - $x, 0, $x - [tcl::mathfunc::max {*}$xs]) \
+    + max([tcl::mathfunc::min {*}$ys] - $y, 0, $y - [tcl::mathfunc::max {*}$ys])}]
+  if {$outside <= [ord::microns_to_dbu 50]} continue
+  set origin [dbu_point $driver]
+  set nearest [lindex [lsort -integer -index 1 [lmap iterm $loads { list $iterm [manhattan $origin [dbu_point $iterm]] }]] 0 0]
+  lassign [[$nearest getInst] getLocation] x y
+  $inst setLocation $x $y
+  incr displaced
+  puts [format "tree buffer %s: %.0f um outside its loads, moved beside %s" [$inst getName] \
+    [ord::dbu_to_microns $outside] [[$nearest getInst] getName]]
+}
+puts "tree buffers moved to their loads: $displaced"
+if {$displaced} {
+  detailed_placement
+}
+
 # Tree nets over the fanout limit of 8. With trunk buffers every 500 um the
 # builder gives a compact gated group no branch buffers, so its root drove up
 # to 32 leaf buffers. The loads are split by position, and each further group
@@ -141,14 +184,15 @@ hang_groups [groups_by_location $early_sinks 8 [ord::microns_to_dbu 100]] 0.15e-
 # Port registers that the tree put over port_spread from the mean, at the
 # slow or the fast corner, hang on branches of their own at the mean. Clock
 # gates on port paths stay where the tree put them, early by their subtree.
-set port_spread 0.30
+set port_spread 0.25
 set means [dict create]
 foreach corner {slow fast} {
   dict set means $corner [mean_register_arrival $corner]
 }
 set data_inputs [get_ports -filter "direction == input"]
+# The reset port counts: its recovery and removal endpoints are port paths too.
 set data_inputs [lmap port $data_inputs {
-  expr {[get_full_name $port] in {clk rst_n test_mode scan_en} || [string match scan_* [get_full_name $port]] ? [continue] : $port}
+  expr {[get_full_name $port] in {clk test_mode scan_en} || [string match scan_* [get_full_name $port]] ? [continue] : $port}
 }]
 set port_pins [concat [get_fanin -to [all_outputs] -flat -startpoints_only] \
   [get_fanout -from $data_inputs -flat -endpoints_only]]

@@ -4,6 +4,7 @@
 #
 # A 100 um square with one sg13g2_inv_1 and a few wires, far under every
 # density minimum, and one fill fault on each of these layers:
+#   Metal1   two fill tiles that touch only at a corner
 #   Metal2   a fill tile over a drawn wire
 #   Metal3   a fill tile over a Via2
 #   Metal4   a fill tile 6 um wide (the limit is 5)
@@ -41,6 +42,8 @@ box(29, 0, 70.005, 70.005, 70.195, 70.195)
 box(METAL5, 0, 10, 80, 90, 81.6)
 
 # fill faults
+box(METAL1, FILL, 30, 30, 32, 32)
+box(METAL1, FILL, 32, 32, 34, 34)
 box(METAL2, FILL, 49, 40, 51, 42)
 box(METAL3, FILL, 69, 69, 71.5, 71.5)
 box(METAL4, FILL, 30, 60, 36, 62)
