@@ -25,4 +25,6 @@ run    what                                  stage         setup WNS    setup TN
 010    both levels on the 53% outline from   GDS           +0.186 ns    0            +0.002 ns      0           fill, TM2   1.003 mm2 partition cells; 52.2%
        a clean checkout, fixes at cause                    sign-off                  sign-off                   fill (see   over both levels
                                                                                                                 record)
+011    one make signoff from a clean         GDS           +0.082 ns    0            +0.025 ns      0           0, both     1.002 mm2 partition cells; 52.2%
+       checkout, both levels SIGNOFF PASS                  sign-off                  sign-off                   levels      over both levels
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================

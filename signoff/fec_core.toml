@@ -126,7 +126,7 @@ reason = "scan flops replace plain ones at the floorplan and the 8 chains are st
 [decks]
 density = false
 # The kit's extra rules are left out, as at a release of this size. They
-# passed on both levels in run 009 and take over half of the partition's DRC.
+# passed in run 009 and took over half of the partition's DRC.
 extra_rules = false
 
 # Taps from the chip's grid, three each for VDD (VDD_SW at the top) and VSS

@@ -159,9 +159,6 @@ reason = "an outside pin, the board's report of VDD_SW"
 # fill step's own check judges Activ and Metal1 to Metal5.
 [decks]
 density = false
-# The kit's extra rules are left out, as at a release of this size. They
-# passed on both levels in run 009 and take over half of the partition's DRC.
-extra_rules = false
 
 # Taps: VDD four times within the strip, VDD_SW and VSS three times each on
 # the south edge and three times on the north edge, where the partition's
