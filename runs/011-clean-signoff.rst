@@ -134,6 +134,25 @@ slow corner, where the tree's estimate had put it at +0.192 ns: the leaf net
 that feeds it carries 0.34 pF once routed against 0.20 pF estimated. The
 clock stage's own window (0.25 ns) is what leaves room for that error.
 
+Release bars
+============
+
+After the figures were committed (commit c7311a4), ``make release`` ran
+``signoff run --release`` at both levels on the same build, side by side
+(31 minutes). Both end in **SIGNOFF PASS** with ``"release": true`` in their
+reports::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fec_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fec_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+At a release only the design's own runs count: the partition's draw was
+caught 26 of 30 and 18 of 20, the top's 28 of 30 and 18 of 20. The lock is
+not applicable in the clean clone, which has no copy of it beside it; ``signoff
+lock`` in the project's own checkout passed (0 of 2 locked files missing or
+changed).
+
 Strict antenna deck
 ===================
 
@@ -149,10 +168,13 @@ stand. Four are over a ratio of 220::
 
 Each of these gates lies inside an SRAM, behind its address pins: the first
 in ``u_sv1``'s macro (port B), the other three in ``g_chan[2].u_deint/u_di64``'s
-(port A). The SRAMs' LEFs give their input pins no gate area, so neither the
-flow's antenna repair nor sign-off's antenna check counts the gate at the end
-of these nets. A run-time copy of the SRAM LEFs with an antenna gate area on
-each input pin would let the flow repair them, and has not been built.
+(port A). The strict deck counts only the metal below the layer that it
+judges and the diodes that this metal reaches (for the worst net 97.5 on
+Metal2 and 147.5 on Metal3 against the SRAM pin's gate). The kit's own deck,
+which sign-off runs, also counts the driver's diffusion, which on these nets
+only a higher metal joins. A diode beside each SRAM input whose net climbs
+above Metal3, as the partition's edge has, would clear them, and has not been
+built.
 
 Not checked or left open
 ========================
