@@ -176,6 +176,19 @@ only a higher metal joins. A diode beside each SRAM input whose net climbs
 above Metal3, as the partition's edge has, would clear them, and has not been
 built.
 
+Layouts
+=======
+
+.. image:: img/fec_core_final.png
+   :width: 600
+
+.. image:: img/fec_top_final.png
+   :width: 600
+
+The partition after its ECO stage and the top with the partition as a
+block, from the flow's final pictures of this run (``final_all``), scaled
+with ImageMagick.
+
 Not checked or left open
 ========================
 
