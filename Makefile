@@ -266,6 +266,8 @@ signoff:
 	( $(call step,gate-scan); $(call step,gate-standby); $(call step,gate-bist); $(call step,xreset) ); wait
 	$(call step,signoff-flat NUM_CORES=8)
 	$(call step,ir-sum)
+	$(call step,views)
+	$(call step,views-check)
 	@cat $(STEPS)/times.txt
 	@if [ -s $(STEPS)/failed.txt ]; then echo "make signoff: failed: $$(cat $(STEPS)/failed.txt | xargs)"; exit 1; fi
 	@echo "make signoff: every step passed"

@@ -27,4 +27,6 @@ run    what                                  stage         setup WNS    setup TN
                                                                                                                 record)
 011    one make signoff from a clean         GDS           +0.082 ns    0            +0.025 ns      0           0, both     1.002 mm2 partition cells; 52.2%
        checkout, both levels SIGNOFF PASS                  sign-off                  sign-off                   levels      over both levels
+012    hand-off views of fec_top from run    views         +0.489 ns    0            +0.108 ns      n/a         n/a         21 of 21 read-back verdicts
+       011, read back                                      read-back                 read-back                              pass
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================

@@ -1,0 +1,106 @@
+# Hand-off views of the top from its final database, their read-back, and
+# the read-back's failing twin
+
+VIEWS_DIR := build/views/fec_top
+VIEWS_WORK := build/scratch/views
+VIEWS_THREADS := 2
+VIEWS_RESULTS := $(call results,fec_top)
+VIEWS_SIGNOFF := build/signoff/fec_top
+VIEWS_TAPS := $(BUILD)/fec_top/power_sources.toml
+VIEWS_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEWS_TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef
+VIEWS_CORNERS := slow fast typ
+views_pvt_slow := slow_1p08V_125C
+views_pvt_fast := fast_1p32V_m40C
+views_pvt_typ := typ_1p20V_25C
+views_pvt = $(views_pvt_$(1))
+views_libs = $(VIEWS_KIT_LIB)/sg13g2_stdcell_$(call views_pvt,$(1)).lib $(core_final)/fec_core_$(1).lib
+
+.PHONY: views views-check views-bad
+
+# views
+views:
+	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK)/write && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/write
+	cp $(VIEWS_RESULTS)/6_fill.gds $(VIEWS_DIR)/fec_top.gds
+	cp upf/fec_top.upf $(VIEWS_DIR)/fec_top.upf
+	cp $(VIEWS_TAPS) $(VIEWS_DIR)/fec_top.taps.toml
+	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_SIGNOFF)/parasitics/$(call views_pvt,$(corner)).spef $(VIEWS_DIR)/fec_top_$(corner).spef && ) true
+	VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
+		openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/views_layout.tcl > $(VIEWS_WORK)/write/layout.log 2>&1
+	@# The models are written without the driving cell on clk and aclk, which
+	@# write_timing_model would count into every arc
+	sed -E '/^set_driving_cell .*\[get_ports \{a?clk\}\]$$/d' $(VIEWS_RESULTS)/6_final.sdc > $(VIEWS_WORK)/write/model.sdc
+	$(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY="$(call views_libs,$(corner))" VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb \
+		VIEWS_SDC=$(VIEWS_WORK)/write/model.sdc VIEWS_SPEF=$(VIEWS_DIR)/fec_top_$(corner).spef \
+		VIEWS_LIBRARY=fec_top_$(corner) VIEWS_OUT=$(VIEWS_DIR)/fec_top_$(corner).lib \
+		openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/views_timing.tcl > $(VIEWS_WORK)/write/timing_$(corner).log 2>&1 && ) true
+	VIEWS_LIBERTY="$(call views_libs,slow)" VIEWS_NETLIST=$(VIEWS_DIR)/fec_top.v VIEWS_TOP=fec_top \
+		VIEWS_SPEF=$(VIEWS_DIR)/fec_top_slow.spef VIEWS_CONSTRAINTS=constraints/fec_top.func.sdc VIEWS_OUT=$(VIEWS_DIR)/fec_top.sdc \
+		sta -no_splash -exit -threads $(VIEWS_THREADS) scripts/views_sdc.tcl > $(VIEWS_WORK)/write/sdc.log 2>&1
+	@ls -l $(VIEWS_DIR)
+
+# Read-back, one verdict line a view and corner. A tool that stops early
+# leaves fewer lines than expected, which fails as well.
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
+VIEWS_CHECK_WORK ?= $(VIEWS_WORK)/check
+VIEWS_TOLERANCE := 0.010
+VIEWS_FILES := fec_top.gds fec_top.v fec_top.pwr.v fec_top.upf fec_top.lef fec_top.sdc \
+	$(foreach corner,$(VIEWS_CORNERS),fec_top_$(corner).lib fec_top_$(corner).spef)
+VIEWS_VERDICTS := 21
+views_figure = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
+	$(VIEWS_SIGNOFF)/report.json $(1)_slack_func_$(call views_pvt,$(2))_ns 2>/dev/null)
+
+views-check:
+	@rm -rf $(VIEWS_CHECK_WORK) && mkdir -p $(VIEWS_CHECK_WORK)
+	@log=$(VIEWS_CHECK_WORK)/verdicts.txt; : > $$log; \
+	for file in $(VIEWS_FILES); do \
+		[ -s $(VIEWS_CHECK_DIR)/$$file ] || echo "FAIL  $$file: missing" | tee -a $$log; \
+	done; \
+	cmp -s upf/fec_top.upf $(VIEWS_CHECK_DIR)/fec_top.upf && echo "PASS  fec_top.upf: same as upf/fec_top.upf" | tee -a $$log || \
+		echo "FAIL  fec_top.upf: differs from upf/fec_top.upf" | tee -a $$log; \
+	$(FILL_PYTHON) scripts/views_check_gds.py $(VIEWS_CHECK_DIR)/fec_top.gds $(VIEWS_CHECK_DIR)/fec_top.lef --top fec_top \
+		> $(VIEWS_CHECK_WORK)/gds.log 2>&1 || echo "tool: views_check_gds.py exit $$?" >> $(VIEWS_CHECK_WORK)/gds.log; \
+	VIEWS_TOP=fec_top VIEWS_NETLIST=$(VIEWS_CHECK_DIR)/fec_top.v VIEWS_WRAPPER=$(VIEWS_CHECK_WORK)/wrapper.v \
+		VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_CHECK_DIR)/fec_top.lef VIEWS_TAPS=$(VIEWS_CHECK_DIR)/fec_top.taps.toml \
+		VIEWS_LIBERTY="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/fec_top_$(corner).lib)" \
+		openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/views_check_abstract.tcl > $(VIEWS_CHECK_WORK)/abstract.log 2>&1 || \
+		echo "tool: views_check_abstract.tcl exit $$?" >> $(VIEWS_CHECK_WORK)/abstract.log; \
+	$(PYTHON) scripts/views_check_models.py $(foreach corner,slow typ fast,$(VIEWS_CHECK_DIR)/fec_top_$(corner).lib) \
+		> $(VIEWS_CHECK_WORK)/models.log 2>&1 || echo "tool: views_check_models.py exit $$?" >> $(VIEWS_CHECK_WORK)/models.log; \
+	$(foreach corner,$(VIEWS_CORNERS),VIEWS_TOP=fec_top VIEWS_CORNER=$(corner) VIEWS_LIBERTY="$(call views_libs,$(corner))" \
+		VIEWS_NETLIST=$(VIEWS_CHECK_DIR)/fec_top.v VIEWS_SPEF=$(VIEWS_CHECK_DIR)/fec_top_$(corner).spef VIEWS_SDC=$(VIEWS_CHECK_DIR)/fec_top.sdc \
+		VIEWS_SIGNOFF_SETUP=$(call views_figure,setup,$(corner)) VIEWS_SIGNOFF_HOLD=$(call views_figure,hold,$(corner)) \
+		VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) timeout 600 sta -no_splash -exit -threads $(VIEWS_THREADS) scripts/views_check_timing.tcl \
+		> $(VIEWS_CHECK_WORK)/timing_$(corner).log 2>&1 || echo "tool: views_check_timing.tcl exit $$?" >> $(VIEWS_CHECK_WORK)/timing_$(corner).log; ) \
+	for tool in gds abstract models $(addprefix timing_,$(VIEWS_CORNERS)); do \
+		grep -E '^(PASS|FAIL)  ' $(VIEWS_CHECK_WORK)/$$tool.log | tee -a $$log; \
+		if grep -q '^tool: ' $(VIEWS_CHECK_WORK)/$$tool.log && ! grep -q '^FAIL  ' $(VIEWS_CHECK_WORK)/$$tool.log; then \
+			echo "FAIL  $$tool: $$(grep '^tool: ' $(VIEWS_CHECK_WORK)/$$tool.log) without a verdict, see $(VIEWS_CHECK_WORK)/$$tool.log" | tee -a $$log; \
+		fi; \
+	done; \
+	passed=$$(grep -c '^PASS  ' $$log); \
+	if grep -q '^FAIL  ' $$log || [ $$passed -ne $(VIEWS_VERDICTS) ]; then \
+		echo "VIEWS CHECK FAIL: $$passed of $(VIEWS_VERDICTS) verdicts passed in $(VIEWS_CHECK_DIR)"; exit 1; fi; \
+	echo "VIEWS CHECK PASS: $$passed of $(VIEWS_VERDICTS) verdicts passed in $(VIEWS_CHECK_DIR)"
+
+# Each case of tests/cases/views_bad/cases breaks one view in a copy of the
+# views (by a sed script, a copy of another view, or its removal), and
+# views-check must fail on it with the line that the case names
+VIEWS_BAD := tests/cases/views_bad
+views-bad:
+	@grep -v '^#' $(VIEWS_BAD)/cases | while IFS='|' read -r name view script says; do \
+		name=$$(echo $$name); view=$$(echo $$view); \
+		script=$$(echo "$$script" | sed 's/^ *//; s/ *$$//'); says=$$(echo "$$says" | sed 's/^ *//; s/ *$$//'); \
+		dir=$(VIEWS_WORK)/bad/$$name; \
+		rm -rf $$dir && mkdir -p $$dir/views && \
+		for file in $(CURDIR)/$(VIEWS_DIR)/*; do ln -s $$file $$dir/views/; done && rm $$dir/views/$$view || exit 1; \
+		case "$$script" in \
+			remove) ;; \
+			copy\ *) cp $(VIEWS_DIR)/$${script#copy } $$dir/views/$$view || exit 1 ;; \
+			*) sed "$$script" $(VIEWS_DIR)/$$view > $$dir/views/$$view || exit 1 ;; \
+		esac; \
+		$(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=$$dir/views VIEWS_CHECK_WORK=$$dir/check > $$dir/check.log 2>&1; \
+		status=$$?; echo "$$name: $$(grep "^VIEWS CHECK" $$dir/check.log)"; grep "^FAIL  " $$dir/check.log | sed "s/^/    /"; \
+		if [ $$status -eq 0 ]; then echo "views-bad: views-check passed the planted case $$name"; exit 1; fi; \
+		grep -qF "$$says" $$dir/check.log || { echo "views-bad: $$name not caught for its reason ($$says)"; exit 1; }; \
+	done && echo "views-check failed every planted case for its reason"
