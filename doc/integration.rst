@@ -194,7 +194,7 @@ VSS      48.2 mW     about 40.2 mA    12.3 mA
 IR drop
 =======
 
-The statement of work allows 2% static drop per rail at 1.25 times the peak
+The specification allows 2% static drop per rail at 1.25 times the peak
 workload. Drop is linear in current, so that is 1.6% at the peak workload.
 The drops of the two levels add, so we share the limit between them, with
 1.2% for the partition and 0.4% for the top on every rail (specification,
