@@ -249,9 +249,10 @@ clean-top:
 	rm -rf $(BUILD)/fec_top
 
 # Sign-off of both levels from a clean checkout. The partition's sign-off
-# runs beside the top's build, and the gate-level simulations beside the
-# top's sign-off. Every step runs even when an earlier one fails, each with its
-# log and its time in build/steps, and the target fails if any did.
+# runs beside the top's build, and the gate-level simulations and the strict
+# antenna deck (mk/antenna.mk) beside the top's sign-off. Every step runs
+# even when an earlier one fails, each with its log and its time in
+# build/steps, and the target fails if any did.
 STEPS := build/steps
 step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(STEPS)/$(firstword $(1)).log 2>&1; status=$$?; \
 	echo "$(firstword $(1)) $$status $$(date -d @$$start +%H:%M) $$(( $$(date +%s) - start ))" >> $(STEPS)/times.txt; \
@@ -263,7 +264,8 @@ signoff:
 	( $(call step,signoff-core SIGNOFF_CORES=8 SIGNOFF_RECORD=--record) ) & \
 	( $(call step,top-build NUM_CORES=4); $(call step,check-power-sources); $(call step,check-floorplan-final) ); wait
 	( $(call step,signoff-top SIGNOFF_CORES=8 SIGNOFF_RECORD=--record) ) & \
-	( $(call step,gate-scan); $(call step,gate-standby); $(call step,gate-bist); $(call step,xreset) ); wait
+	( $(call step,gate-scan); $(call step,gate-standby); $(call step,gate-bist); $(call step,xreset); \
+		$(call step,antenna-strict) ); wait
 	$(call step,signoff-flat NUM_CORES=8)
 	$(call step,ir-sum)
 	$(call step,views)

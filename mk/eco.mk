@@ -4,8 +4,10 @@
 # routed run (variant base) with sign-off's extraction of it, whose misses
 # records 006 to 008 list: setup and recovery, hold at both corners, slew,
 # capacitance, register clock slew, clock buffers over the fanout limit and
-# an SRAM read under the target. The layout must be built (make core-route
-# core-finish) and that extraction made (the first step of core-eco).
+# an SRAM read under the target; record 011's routed run also has SRAM input
+# pins on climbing nets over the antenna target. The layout must be built
+# (make core-route core-finish) and that extraction made (the first step of
+# core-eco).
 #
 #   make eco-fix-bad ECO_BAD_VARIANT=eco ECO_BAD_SPEF=... ECO_BAD_CLASSES="..."
 #
@@ -13,7 +15,7 @@
 ECO_BAD_VARIANT ?= base
 ECO_BAD_SPEF ?= build/signoff_runs/fec_core.routed/parasitics
 ECO_BAD_WORK ?= $(BUILD)/fec_core
-ECO_BAD_CLASSES ?= setup hold_slow hold_fast max_slew max_capacitance clock_slew clock_fanout sram_read
+ECO_BAD_CLASSES ?= setup hold_slow hold_fast max_slew max_capacitance clock_slew clock_fanout sram_read macro_antenna
 ECO_BAD_DIR ?= build/checks/eco_fix_bad
 
 .PHONY: eco-fix-bad

@@ -60,6 +60,22 @@ eco_default eco_clock_buffer sg13g2_buf_8
 eco_default eco_cap_buffer sg13g2_buf_4
 # Antenna repair and detailed routing after the reroute, at most this often
 eco_default eco_antenna_rounds 3
+# Antennas at macro inputs. The kit's antenna deck takes a driver's
+# diffusion as protection even where only a higher metal joins it; its strict
+# copy (make antenna-strict) does not, and in record 011 it read ratios up to
+# 246 against 200 at SRAM inputs whose nets climb above Metal3 to reach their
+# driver. A macro input pin without a diode on its net is a target when its
+# estimated ratio is over the target. The estimate follows the strict deck:
+# layer by layer from the pin's own upwards, the wiring joined to the pin on
+# that layer and below, over the pin's gate area (the macro's LEF), counted
+# until that wiring reaches a driver's output or a diode; the pin's partial
+# metal area (LEF) is added on its own layer, and the gates are those of
+# every pin in that wiring (the cells' and macros' LEFs). On record 011's
+# layout it read 245.1 where the strict deck read 246.0 and 205.7 to 210.1
+# where it read 206.6 to 211.0, and its 20 pins over 150 held all nine of the
+# deck's nets over 200. The fix is a diode beside the pin.
+eco_default eco_antenna_cell sg13g2_antennanp
+eco_default eco_antenna_target 150
 # Targets printed for each class
 eco_default eco_list 25
 # The re-check's extraction: the flow's RCX rules, scaled to each corner as
@@ -90,7 +106,10 @@ namespace eval eco_fix {
     clock_slew      over  ns     "register and macro clock pins over the clock slew limit, slow corner"
     clock_fanout    over  loads  "clock nets over the fanout limit, antenna diodes aside"
     sram_read       slack ns     "macro clock pins whose read has less setup slack than the target, slow corner"
+    macro_antenna   over  ratio  "macro input pins without a diode whose net climbs above the low layers, estimated antenna ratio over the target"
   }
+  # macro master -> pin -> {gate area, partial metal area on the low layers}
+  variable pin_antenna [dict create]
 }
 
 proc eco_fix::say {text} { puts "ECO: $text" }
@@ -313,6 +332,7 @@ proc eco_fix::query {} {
   dict set found clock_fanout [by_excess $split]
 
   dict set found sram_read [sram_reads]
+  dict set found macro_antenna [macro_antennas]
   return $found
 }
 
@@ -359,6 +379,190 @@ proc eco_fix::report {found {title ECO}} {
     }
   }
   return $hit
+}
+
+# The antenna values of the cells' and macros' pins, from their LEFs (SC_LEF
+# and ADDITIONAL_LEFS): ANTENNAGATEAREA and ANTENNAPARTIALMETALAREA, both
+# summed over their layers. A target pin without a gate area stops the stage.
+proc eco_fix::read_pin_antenna {} {
+  variable pin_antenna
+  if {[dict size $pin_antenna]} return
+  foreach name {SC_LEF ADDITIONAL_LEFS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "ECO: $name names no LEF" }
+  }
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    set in [open $lef]
+    set macro ""
+    set pin ""
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} continue
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        dict set pin_antenna $macro $pin {0 0}
+        continue
+      }
+      if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin ""; continue }
+      if {$pin eq ""} continue
+      lassign [dict get $pin_antenna $macro $pin] gate partial
+      if {[regexp {ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area]} {
+        set gate [expr {$gate + $area}]
+      } elseif {[regexp {ANTENNAPARTIALMETALAREA\s+([0-9.eE+-]+)} $line -> area]} {
+        set partial [expr {$partial + $area}]
+      }
+      dict set pin_antenna $macro $pin [list $gate $partial]
+    }
+    close $in
+  }
+  if {![dict size $pin_antenna]} { error "ECO: no pins in $::env(ADDITIONAL_LEFS)" }
+}
+
+# routing layers bottom up: name -> level
+proc eco_fix::layer_levels {} {
+  set levels [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} { dict set levels [$layer getName] [dict size $levels] }
+  }
+  return $levels
+}
+
+# A routed net as pieces {kind low high box payload}: wire segments (kind m,
+# payload its area in um2), vias (kind v, from the lower to the upper layer)
+# and pins (kind p, payload {iterm diffusion}); diffusion is a driver's output
+# or a diode
+proc eco_fix::net_pieces {net levels} {
+  set pieces {}
+  set unit [expr {double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
+  set itr [odb::dbWirePathItr]
+  $itr begin [$net getWire]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box [$shape cget -shape]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL" || $via eq ""} { error "ECO: a via on [$net getName] that is no technology via" }
+        lappend pieces [list v [dict get $levels [[$via getBottomLayer] getName]] \
+          [dict get $levels [[$via getTopLayer] getName]] $rect 0]
+      } else {
+        set level [dict get $levels [[$shape cget -layer] getName]]
+        set area [expr {double([lindex $rect 2] - [lindex $rect 0]) * ([lindex $rect 3] - [lindex $rect 1]) / $unit}]
+        lappend pieces [list m $level $level $rect $area]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set level ""
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer ne "NULL" && [dict exists $levels [$layer getName]]} {
+          set level [dict get $levels [$layer getName]]
+          break
+        }
+      }
+      if {$level ne ""} break
+    }
+    if {$level eq ""} { error "ECO: no pin shape on a routing layer for [iterm_name $iterm]" }
+    set box [$iterm getBBox]
+    set diffusion [expr {[$iterm isOutputSignal] || [is_antenna $iterm]}]
+    lappend pieces [list p $level $level [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [list $iterm $diffusion]]
+  }
+  return $pieces
+}
+
+# Pieces joined when their layers meet and their boxes touch
+proc eco_fix::pieces_join {a b} {
+  lassign $a - low_a high_a box_a
+  lassign $b - low_b high_b box_b
+  if {$high_a < $low_b || $high_b < $low_a} { return 0 }
+  lassign $box_a ax0 ay0 ax1 ay1
+  lassign $box_b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# The pieces joined to piece start through pieces up to layer level top
+proc eco_fix::joined {pieces start top} {
+  set seen [dict create $start 1]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set a [lindex $pieces [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    set index 0
+    foreach b $pieces {
+      if {![dict exists $seen $index] && [lindex $b 2] <= $top && [pieces_join $a $b]} {
+        dict set seen $index 1
+        lappend queue $index
+      }
+      incr index
+    }
+  }
+  return [dict keys $seen]
+}
+
+proc eco_fix::has_diode {net} {
+  foreach iterm [$net getITerms] {
+    if {[is_antenna $iterm]} { return 1 }
+  }
+  return 0
+}
+
+# Macro input pins without a diode on their net whose estimated ratio is over
+# the target: {pin ratio target iterm}, worst first
+proc eco_fix::macro_antennas {} {
+  variable block
+  variable pin_antenna
+  read_pin_antenna
+  set levels [layer_levels]
+  set records {}
+  foreach inst [$block getInsts] {
+    set macro [[$inst getMaster] getName]
+    set hit 0
+    foreach pattern $::eco_macros {
+      if {[string match $pattern $macro]} { set hit 1 }
+    }
+    if {!$hit} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL" || [has_diode $net]} continue
+      set pieces [net_pieces $net $levels]
+      set start [lsearch -exact -index {4 0} $pieces $iterm]
+      if {$start < 0} { error "ECO: [iterm_name $iterm] is not on its net's pieces" }
+      if {![dict exists $pin_antenna $macro [$mterm getName]] \
+            || [lindex [dict get $pin_antenna $macro [$mterm getName]] 0] <= 0} {
+        error "ECO: $macro pin [$mterm getName] has no ANTENNAGATEAREA in its LEF"
+      }
+      set own [lindex $pieces $start 1]
+      set ratio 0.0
+      for {set level $own} {$level < [dict size $levels]} {incr level} {
+        set area 0.0
+        set gates 0.0
+        set diffusion 0
+        foreach index [joined $pieces $start $level] {
+          lassign [lindex $pieces $index] kind low - - payload
+          if {$kind eq "m" && $low == $level} { set area [expr {$area + $payload}] }
+          if {$kind ne "p"} continue
+          lassign $payload other protected
+          if {$protected} { set diffusion 1; break }
+          set cell [[[$other getInst] getMaster] getName]
+          set pin [[$other getMTerm] getName]
+          if {[dict exists $pin_antenna $cell $pin]} {
+            lassign [dict get $pin_antenna $cell $pin] gate partial
+            set gates [expr {$gates + $gate}]
+            if {$low == $level} { set area [expr {$area + $partial}] }
+          }
+        }
+        if {$diffusion} break
+        set ratio [expr {$ratio + $area / $gates}]
+      }
+      if {$ratio > $::eco_antenna_target} {
+        lappend records [list [iterm_name $iterm] $ratio $::eco_antenna_target $iterm]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 1 $records]
 }
 
 # ---------------------------------------------------------------- edits
@@ -605,6 +809,41 @@ proc eco_fix::buffer_heavy_outputs {records clock_nets} {
   return $touched
 }
 
+# A diode beside each macro input pin of the antenna class, on the pin's
+# net, placed under the pin (the legaliser moves it to a free site nearby);
+# a net with several target pins gets one at each
+proc eco_fix::pin_diodes {records} {
+  variable block
+  set touched {}
+  set master [master $::eco_antenna_cell]
+  set height [$master getHeight]
+  foreach record $records {
+    lassign $record name ratio target iterm
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $master [new_name diode]]
+    set input ""
+    foreach candidate [$diode getITerms] {
+      if {[$candidate getSigType] eq "SIGNAL"} { set input $candidate }
+    }
+    if {$input eq ""} { error "ECO: $::eco_antenna_cell has no signal pin" }
+    $input connect $net
+    set box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    # below the macro for a pin on its lower edge, above it otherwise
+    if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
+      set y [expr {[$macro_box yMin] - $height}]
+    } else {
+      set y [$macro_box yMax]
+    }
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend touched [$net getName]
+  }
+  if {[llength $records]} { say "[llength $records] diodes beside macro input pins" }
+  return $touched
+}
+
 # ---------------------------------------------------------------- the round
 
 proc eco_fix::read_parasitics {dir} {
@@ -724,6 +963,7 @@ proc eco_fix::main {} {
   lappend touched {*}[fix_macro_clocks $macro_plans]
   lappend touched {*}[split_clock_nets $split_nets]
   lappend touched {*}[buffer_far_sinks $far_sinks]
+  lappend touched {*}[pin_diodes [dict get $found macro_antenna]]
   global_connect
 
   # Repairs, each only where its classes had targets, electrical first.
