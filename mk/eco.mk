@@ -1,13 +1,14 @@
 # The ECO stage's failing twin: its query (flow/lib/eco_fix.tcl with
 # ECO_DRY_RUN=1, which stops after the report of classes) must find misses on
 # a database that has them, and in each class named. By default that is the
-# routed run (variant base) with sign-off's extraction of it, whose misses
-# records 006 to 008 list: setup and recovery, hold at both corners, slew,
-# capacitance, register clock slew, clock buffers over the fanout limit and
-# an SRAM read under the target; record 011's routed run also has SRAM input
-# pins on climbing nets over the antenna target. The layout must be built
-# (make core-route core-finish) and that extraction made (the first step of
-# core-eco).
+# routed run (variant base) with sign-off's extraction of it, and the classes
+# that record 013's routed run has: hold at the fast corner, slew,
+# capacitance, register clock slew and SRAM input pins on climbing nets over
+# the antenna target. The routed runs of records 006 to 008 also had setup
+# and recovery, hold at the slow corner, clock buffers over the fanout limit
+# and an SRAM read under the target; name those classes for such a layout.
+# The layout must be built (make core-route core-finish) and that extraction
+# made (the first step of core-eco).
 #
 #   make eco-fix-bad ECO_BAD_VARIANT=eco ECO_BAD_SPEF=... ECO_BAD_CLASSES="..."
 #
@@ -15,7 +16,7 @@
 ECO_BAD_VARIANT ?= base
 ECO_BAD_SPEF ?= build/signoff_runs/fec_core.routed/parasitics
 ECO_BAD_WORK ?= $(BUILD)/fec_core
-ECO_BAD_CLASSES ?= setup hold_slow hold_fast max_slew max_capacitance clock_slew clock_fanout sram_read macro_antenna
+ECO_BAD_CLASSES ?= hold_fast max_slew max_capacitance clock_slew macro_antenna
 ECO_BAD_DIR ?= build/checks/eco_fix_bad
 
 .PHONY: eco-fix-bad
