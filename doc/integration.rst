@@ -11,8 +11,9 @@ Inside, the datapath partition ``fec_core`` sits on the switched supply
 VDD_SW above a full-width always-on strip on VDD along the south edge. The
 block is built with three channels (``NUM_CHANNELS`` = 3) and nine SRAMs.
 
-Figures in these notes come from run 011, the clean ``make signoff`` at commit
-9b83bd3 in which both levels ended in SIGNOFF PASS (run record 011). The
+Figures in these notes come from run 013, the clean ``make signoff`` at commit
+7ab3f96 in which both levels ended in SIGNOFF PASS (run record 013), the
+layouts of release 1.0. The
 function, registers and timing rules behind them are in the design
 specification and the interface document.
 
@@ -29,7 +30,7 @@ lower-left corner.
    :widths: 40 60
 
    * - item
-     - value (run 011)
+     - value (run 013)
    * - die
      - 2,923.20 x 1,474.20 um (4,309,381 um2)
    * - core
@@ -58,17 +59,17 @@ The sign-off figures that matter at the chip are these.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - figure (run 011)
+   * - figure (run 013)
      - ``fec_core``
      - ``fec_top``
    * - setup slack, slow corner
-     - +0.082 ns
-     - +0.488 ns
+     - +0.088 ns
+     - +0.491 ns
    * - hold slack, worst corner
-     - +0.025 ns
+     - +0.028 ns
      - +0.110 ns
    * - flat timing over both levels (setup, hold)
-     - +0.202 ns, +0.030 ns
+     - +0.208 ns, +0.032 ns
      -
    * - power, typical corner, peak workload
      - 43.8 mW
@@ -82,7 +83,7 @@ Pins
 
 Every signal pin is a 0.20 by 0.72 um rectangle at the die edge. The west and
 east pins lie within the strip's height. Positions below are the lower-left corners of the pin shapes,
-read from the final top database of run 011.
+read from the final top database of run 013.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +181,7 @@ so VDD_SW must be on during scan test.
 
 At the peak workload of the three-channel build (every channel at full rate
 and ten byte errors in every codeword, bench run ``workload``), sign-off's
-IR analysis of the top in run 011 drew the following at the typical corner.
+IR analysis of the top in run 013 drew the following at the typical corner.
 The currents are the power divided by 1.2 V.
 
 =======  ==========  ===============  ================================
@@ -216,17 +217,17 @@ block's documents set no share for it. The chip must budget it on its side.
      - 0.46% (5.55 mV)
      - 0.03% (0.38 mV)
      - 0.49% (5.93 mV)
-     - run 011, ``ir-sum``
+     - run 013, ``ir-sum``
    * - VSS
      - 0.44% (5.26 mV)
      - 0.07% (0.87 mV)
      - 0.51% (6.13 mV)
-     - run 011, ``ir-sum``
+     - run 013, ``ir-sum``
    * - VDD
      - no VDD in the partition
      - 0.12% (1.38 mV)
      - 0.12% (1.38 mV)
-     - run 011, ``ir-sum``
+     - run 013, ``ir-sum``
 
 Clocks
 ======
@@ -273,7 +274,7 @@ The chip must balance its clocks in two places:
   mean register arrival, not at its clock pin, because the port budgets
   count from that arrival (Port budgets, below).
 
-The block's mean clock arrival at its registers in run 011 was as follows.
+The block's mean clock arrival at its registers in run 013 was as follows.
 
 =========  ===========  ===========  ===========
 clock      slow         typical      fast
@@ -282,7 +283,7 @@ clock      slow         typical      fast
 ``aclk``   0.581 ns     0.372 ns     0.257 ns
 =========  ===========  ===========  ===========
 
-Sign-off holds every port register within 0.5 ns of that mean. Run 011 gave
+Sign-off holds every port register within 0.5 ns of that mean. Run 013 gave
 0.158 ns for ``clk`` and 0.011 ns for ``aclk`` at the slow corner.
 
 Port budgets
@@ -414,7 +415,7 @@ drives the handshake, and software only sets and clears CTRL.RUN (register
    reads RUNNING (5) and the WAKE_DONE interrupt is set.
 
 In the final netlist's standby simulation, with the testbench's model of the
-board switch, RUNNING was read 336 cycles after the RUN write (run 011). Every channel then locks on its next field sync and
+board switch, RUNNING was read 336 cycles after the RUN write (run 013). Every channel then locks on its next field sync and
 discards its first 10,608 deinterleaved bytes, so the first packet of a
 channel appears about 51 segments after that field sync (interface,
 Standby).
@@ -450,7 +451,7 @@ passes through a clamp built from one standard gate in the strip (57 clamps,
 56 holding 0 and one holding ``out_idle`` at 1). The UPF describes these
 instances as isolation, and no tool is meant to insert cells for them.
 
-The final netlists' standby simulation of run 011 drove the switched domain
+The final netlists' standby simulation of run 013 drove the switched domain
 unknown (52,506 nets, 8,539 flops and latches and 9 SRAMs) through three
 power cycles, a late rail-good fall and rail-good glitches of 3 and 2 cycles.
 Every output stayed known, the 57 clamps held and the block reached RUNNING
@@ -463,7 +464,7 @@ The block has full scan with ten chains, each inside one level and so inside
 one supply domain, and each on one clock. No chain ends on a synchronizer's
 first stage. The chains were stitched by location on the placed flops
 (``flow/lib/scan.tcl``), and the lengths below are those of the final
-netlists in run 011, where the gate-level shift through every chain passed.
+netlists in run 013, where the gate-level shift through every chain passed.
 
 ================  ==================  ========  ======
 chain (bit)       domain              clock     flops
@@ -484,7 +485,7 @@ The tester's budget is 10 ns on each side of the scan ports. Under
 ``test_mode`` the sequencer's outputs are held, with ``pwr_switch_en`` high,
 the clamps transparent and the partition's clock running, so shifting never
 switches the supply or resets a chain. Clock gates are ``sg13g2_slgcp_1``
-with ``test_mode`` on their test enable. In the gate-level shift of run 011
+with ``test_mode`` on their test enable. In the gate-level shift of run 013
 the 348 reset nets and ``pwr_switch_en`` stayed steady.
 
 Memory BIST
@@ -521,7 +522,7 @@ FAIL bit      macro
 
 Clearing RUN during a run lets the march finish, and the datapath then goes
 to standby. A run cut by a rail fault reports FAIL on every macro. The bench
-run ``bist`` exercises all of these cases (testbench, Runs). In run 011 the
+run ``bist`` exercises all of these cases (testbench, Runs). In run 013 the
 gate-level BIST simulation of the final netlist read BIST_RESULT as
 0x0001_0000, every macro passing, 5,288 cycles after the BIST_START write.
 
@@ -536,25 +537,18 @@ input pin of the partition, and one beside every gate that a partition
 output drives (``flow/fec_top/boundary_diodes.tcl``). The final top has 92 of
 them. Sign-off's antenna check of the top passed with no net over a rule.
 
+Inside the partition, the ECO stage places one more diode at every SRAM
+input without one whose net climbs above Metal3 and whose antenna ratio, as
+the kit's stricter deck counts it, it estimates over 150 (20 address inputs
+in run 013).
+
 The kit's stricter antenna deck (``make antenna-strict``) ran on the top's
-filled GDS in run 011 (1,164 s on two threads). It found 18 nets over the
-limit of 200, all inside the partition and none across its edge. Four stand
-above 1.1 times the limit.
-
-=============  ================================================
-ratio          gate
-=============  ================================================
-246.0 of 200   address pin of ``u_sv1``, port B
-222.7 of 200   address pin of ``g_chan[2].u_deint/u_di64``, port A
-221.5 of 200   address pin of ``g_chan[2].u_deint/u_di64``, port A
-220.1 of 200   address pin of ``g_chan[2].u_deint/u_di64``, port A
-=============  ================================================
-
-The strict deck counts only the metal below the layer that it judges. The
-kit's own deck, which sign-off runs, also counts the driver's diffusion,
-which on these nets only a higher metal joins, and passes them. A diode at
-each such SRAM input would clear them, and none has been built. This is an
-open item of the block (run record 011) and needs nothing from the chip.
+GDS in run 013 (1,342 s on four threads) and found no marker at all. That
+deck counts only the metal below the layer that it judges and the diodes
+which that metal reaches, where the kit's own deck, which sign-off runs,
+also counts a driver's diffusion that only a higher metal joins. Before the
+SRAM input diodes (run 011) it found 18 nets over the limit of 200 inside the
+partition, up to 246.0; none crossed the partition's edge.
 
 At the block's own pins, each chip net ends on the input of a buffer (Pins,
 above). The block's abstract is written by the same command as the
@@ -577,7 +571,7 @@ block draws no TopMetal2 at all.
 The fill step checks its own result (``scripts/fill_gds.py check``): each
 filled layer must reach the kit's global minimum and its minimum in every
 800 um window, stay below the maximum, and keep the width and spacing rules
-of fill shapes. The top's check passed in run 011 with these densities.
+of fill shapes. The top's check passed in run 013 with these densities.
 
 ==========  ========  ======================
 layer       global    800 um windows
@@ -594,7 +588,7 @@ TopMetal1   42.8%     grid only, no fill
 The kit's density rules are judged on the chip, not on this block. Their
 global TopMetal2 density (TM2.c, 25% of the die) can only be met by the
 chip's grid and fill, and sign-off runs the density rules as one set, so run
-011 ran them on neither level. On the partition of run 010 the kit's density
+013 ran them on neither level. On the partition of run 010 the kit's density
 deck passed every rule except TM2.c. The chip must therefore fill TopMetal2
 over the block as it does elsewhere, and should add no fill on Activ and
 Metal1 to Metal5 inside the block's outline.

@@ -29,4 +29,8 @@ run    what                                  stage         setup WNS    setup TN
        checkout, both levels SIGNOFF PASS                  sign-off                  sign-off                   levels      over both levels
 012    hand-off views of fec_top from run    views         +0.489 ns    0            +0.108 ns      n/a         n/a         21 of 21 read-back verdicts
        011, read back                                      read-back                 read-back                              pass
+013    one make signoff from a clean         GDS           +0.088 ns    0            +0.028 ns      0           0, both     1.002 mm2 partition cells; 52.2%
+       checkout with SRAM input diodes,                    sign-off                  sign-off                   levels;     over both levels
+       both levels PASS, release 1.0                                                                            strict
+                                                                                                                antenna 0
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
