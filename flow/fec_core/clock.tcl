@@ -13,9 +13,22 @@ set ::buffer_delay 0.16e-9
 # The builder sets some branch buffers over an SRAM row, and legalization
 # then moves them to the nearest free row: one drove its four leaf buffers
 # from 670 um away and came out 0.77 ns late once routed. Each buffer of the
-# register tree that lies over 50 um outside its loads' box moves onto the
-# load nearest its driver, leaves first so that parents see their children
-# where they end up.
+# register tree that lies over 50 um outside its loads' box moves to the
+# nearest point of that box, leaves first so that parents see their children
+# where they end up; where that point lies on a macro, onto the load nearest
+# to it. Moving onto a load instead, as release 1.1's first layout did, took
+# the root buffer onto one of its two children 1.3 mm from the other: the
+# half of the registers behind that child came about 0.3 ns late at the slow
+# corner, and the partition's port skew read 0.67 ns against 0.5.
+proc on_macro {point} {
+  lassign $point x y
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
 set tree_buffers {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_*_clk_regs [$inst getName]]} continue
@@ -39,13 +52,18 @@ foreach entry [lsort -integer -decreasing -index 1 $tree_buffers] {
   set outside [expr {max([tcl::mathfunc::min {*}$xs] - $x, 0, $x - [tcl::mathfunc::max {*}$xs]) \
     + max([tcl::mathfunc::min {*}$ys] - $y, 0, $y - [tcl::mathfunc::max {*}$ys])}]
   if {$outside <= [ord::microns_to_dbu 50]} continue
-  set origin [dbu_point $driver]
-  set nearest [lindex [lsort -integer -index 1 [lmap iterm $loads { list $iterm [manhattan $origin [dbu_point $iterm]] }]] 0 0]
-  lassign [[$nearest getInst] getLocation] x y
-  $inst setLocation $x $y
+  set to [list [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+    [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]
+  set where "to the nearest point of their box"
+  if {[on_macro $to]} {
+    set nearest [lindex [lsort -integer -index 1 [lmap iterm $loads { list $iterm [manhattan $to [dbu_point $iterm]] }]] 0 0]
+    set to [[$nearest getInst] getLocation]
+    set where "beside [[$nearest getInst] getName] (the box's point lies on a macro)"
+  }
+  $inst setLocation {*}$to
   incr displaced
-  puts [format "tree buffer %s: %.0f um outside its loads, moved beside %s" [$inst getName] \
-    [ord::dbu_to_microns $outside] [[$nearest getInst] getName]]
+  puts [format "tree buffer %s: %.0f um outside its loads, moved %s" [$inst getName] \
+    [ord::dbu_to_microns $outside] $where]
 }
 puts "tree buffers moved to their loads: $displaced"
 if {$displaced} {
@@ -104,14 +122,24 @@ estimate_parasitics -placement
 # must come 100 ps nearer to be taken: a macro fed over 2 mm came 0.14 ns
 # later than the wire's linear term at the slow corner and on time at the
 # fast one, and then missed hold at its inputs by 0.43 ns.
+#
+# No tap is taken on a net with more than max_cone clock sinks below it: in
+# release 1.1's first layout an SRAM's buffer hung on the register tree's
+# root net 521 um away, and the ECO stage, mending that macro's clock slew,
+# moved its buffer to the macro and so ran 0.6 mm more wire on the root net.
+# A buffer at the tap that drives more than repeat_reach um of wire gets a
+# second one at the group: sg13g2_buf_8 gave 0.50 ns of slew at the slow
+# corner over 624 um (0.31 pF of wire) into one SRAM.
 set ::wire_delay 0.25e-12
 set ::wire_delay_square 3.0e-17
 set ::tap_reach 600
+set ::repeat_reach 300
+set ::max_cone 500
 proc hang_groups {groups lead_min lead_max name at_tap} {
   set mean [mean_register_arrival slow]
   set early [expr {$mean - $lead_max}]
   set late [expr {$mean - $lead_min}]
-  set taps [tree_taps [expr {$late - $::buffer_delay}] [expr {$lead_max - $lead_min + 1.0e-9}] 0.10e-9]
+  set taps [tree_taps [expr {$late - $::buffer_delay}] [expr {$lead_max - $lead_min + 1.0e-9}] 0.10e-9 $::max_cone]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
   set index 0
   foreach group $groups {
@@ -122,6 +150,7 @@ proc hang_groups {groups lead_min lead_max name at_tap} {
       lassign [tap_point $points $centre] point distance
       set length [ord::dbu_to_microns $distance]
       set at [expr {$arrival + $::buffer_delay + $::wire_delay * $length + $::wire_delay_square * $length * $length}]
+      if {$at_tap && $length > $::repeat_reach} { set at [expr {$at + $::buffer_delay}] }
       set error [expr {$at < $early ? $early - $at : ($at > $late ? $at - $late : 0.0)}]
       set score [expr {$error * 1e12 * 10000 + $length + ($length > $::tap_reach ? 1e6 : 0)}]
       if {$best eq "" || $score < [lindex $best 1]} { set best [list $tap $score $distance $at $point] }
@@ -134,12 +163,18 @@ proc hang_groups {groups lead_min lead_max name at_tap} {
     set taps [lsearch -all -inline -not -exact -index 0 $taps $source]
     set leaves [lsort -unique [lmap iterm $group { $iterm getNet }]]
     set branch [clock_buffer $source $group ${name}_$index $master]
-    if {$at_tap} {
+    set repeated ""
+    if {$at_tap && [ord::dbu_to_microns $distance] > $::repeat_reach} {
+      # the buffer at the group stays; one more at the tap drives the wire
+      set head [clock_buffer $source [list [[[driver_iterm $branch] getInst] findITerm A]] ${name}_${index}_tap $master]
+      [[driver_iterm $head] getInst] setLocation {*}$point
+      set repeated ", with a second buffer at the group"
+    } elseif {$at_tap} {
       [[driver_iterm $branch] getInst] setLocation {*}$point
     }
     foreach leaf $leaves { remove_unloaded $leaf }
     puts "$name $index: [llength $group] pins from [$source getName], [format %.0f [ord::dbu_to_microns $distance]] um away,\
-      estimated [format %+.3f [expr {($at - $mean) * 1e9}]] ns from the mean"
+      estimated [format %+.3f [expr {($at - $mean) * 1e9}]] ns from the mean$repeated"
     incr index
   }
   estimate_parasitics -placement

@@ -108,11 +108,48 @@ proc nearest_leaf {point} {
   return $best
 }
 
+# Clock sinks below each net that a buffer drives, through buffers and clock
+# gates: a wire added to a net high in the tree moves every sink below it
+proc clock_through {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} { return [$inst findITerm X] }
+  if {[string match sg13g2_*lgcp_* $master]} { return [$inst findITerm GCLK] }
+  return NULL
+}
+proc cone_sizes {} {
+  set cones [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [clock_through $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    cone_size [$output getNet] cones
+  }
+  return $cones
+}
+proc cone_size {net cones_name} {
+  upvar 1 $cones_name cones
+  set name [$net getName]
+  if {[dict exists $cones $name]} { return [dict get $cones $name] }
+  dict set cones $name 0
+  set count 0
+  foreach iterm [sink_iterms $net] {
+    set output [clock_through [$iterm getInst]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      incr count [cone_size [$output getNet] cones]
+    } else {
+      incr count
+    }
+  }
+  dict set cones $name $count
+  return $count
+}
+
 # Ungated tree nets with room for one more load whose slow arrival lies
 # within below and above (s) of the target, each with its arrival and the
-# points of its pins, along which its wire runs
-proc tree_taps {target below above} {
+# points of its pins, along which its wire runs; with max_cone, only nets
+# with at most that many clock sinks below them
+proc tree_taps {target below above {max_cone 0}} {
   set taps {}
+  if {$max_cone > 0} { set cones [cone_sizes] }
   foreach inst [[ord::get_db_block] getInsts] {
     set output [$inst findITerm X]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
@@ -120,6 +157,7 @@ proc tree_taps {target below above} {
     if {![sta::is_clock $pin] || ![ungated $output]} continue
     set net [$output getNet]
     if {[llength [$net getITerms]] > 8} continue
+    if {$max_cone > 0 && [dict exists $cones [$net getName]] && [dict get $cones [$net getName]] > $max_cone} continue
     set arrival [clock_arrival $pin slow]
     if {$arrival eq "" || $arrival > $target + $above || $arrival < $target - $below} continue
     lappend taps [list $net [lmap iterm [$net getITerms] { dbu_point $iterm }] $arrival]

@@ -56,6 +56,12 @@ eco_default eco_read_target 0.15
 eco_default eco_read_extra 0.07
 eco_default eco_buffer_delay 0.13
 eco_default eco_chain_levels 8
+# A pin whose only fault is slew is fed from its driver's input net only if
+# at most this many clock sinks lie below that net (through buffers and clock
+# gates); else a buffer at the pin repeats its own net. Release 1.1's first
+# layout fed an SRAM 0.6 mm away from the register tree's root net, and half
+# the partition's registers came about 0.3 ns late.
+eco_default eco_max_cone 500
 # Cells that the edits add: clock buffers (record 009) and the buffer after an
 # output over the capacitance limit (record 009)
 eco_default eco_clock_buffer sg13g2_buf_8
@@ -135,6 +141,27 @@ proc eco_fix::driver_iterm {net} {
 
 proc eco_fix::sink_iterms {net} {
   return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+# clock sinks below a net, through buffers and clock gates, antennas aside
+proc eco_fix::cone {net {depth 0}} {
+  if {$depth > 40} { error "cone of [$net getName]: over 40 levels" }
+  set count 0
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    set output NULL
+    if {[is_buffer $inst]} {
+      set output [$inst getFirstOutput]
+    } elseif {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      incr count [cone [$output getNet] [expr {$depth + 1}]]
+    } else {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc eco_fix::is_antenna {iterm} {
@@ -624,7 +651,8 @@ proc eco_fix::chain_above {iterm} {
 # SRAM clock pins (record 009). A read under the target gets a buffer of its
 # own at the pin, fed from the tree far enough up to give the read its time
 # back; a pin whose only fault is slew gets one fed from its driver's input,
-# which keeps its arrival.
+# which keeps its arrival, or, where that net has over eco_max_cone clock
+# sinks below it, one that repeats its own net at the pin.
 proc eco_fix::fix_macro_clocks {plans} {
   set touched {}
   foreach plan $plans {
@@ -637,6 +665,12 @@ proc eco_fix::fix_macro_clocks {plans} {
     }
     # the driver's input net keeps the arrival
     set source [lindex $chain 1 0]
+    set repeat 0
+    if {$slack eq "" && [set below [cone $source]] > $::eco_max_cone} {
+      say "$name: [$source getName] has $below clock sinks below it; a buffer at the pin repeats [$net getName]"
+      set source $net
+      set repeat 1
+    }
     if {$slack ne "" && $slack < $::eco_read_target} {
       set wanted [expr {$arrival - ($::eco_read_target + $::eco_read_extra - $slack + $::eco_buffer_delay) * 1e-9}]
       foreach link [lrange $chain 1 end] {
@@ -648,6 +682,11 @@ proc eco_fix::fix_macro_clocks {plans} {
     $iterm disconnect
     set branch [clock_buffer $source [list $iterm]]
     lappend touched [$net getName] [$source getName] [$branch getName]
+    if {$repeat} {
+      set removed {}
+      say "$name (slew [format %.3f $slew] ns, clock [format %.3f [expr {$arrival * 1e9}]] ns) repeated at the pin"
+      continue
+    }
     lassign [remove_unloaded $net] removed kept
     if {[llength $removed]} { lappend touched [$kept getName] }
     say "$name (read slack [expr {$slack eq "" ? "not under the target" : "[format %.3f $slack] ns"}], slew [format %.3f $slew] ns,\
