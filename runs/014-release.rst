@@ -213,6 +213,45 @@ engines' worst path, limited by its logic, now carries 3 fanout buffers
 1,160 delay cells and 4,611 data buffers (972 and 5,181 in run 013): the
 three ECO rounds added hold buffers on internal and scan paths.
 
+The clocks check's two failed items, read from its console output after the
+session that ran it had stopped (the run itself was cut off in drc, so its
+``report.json`` was never written)::
+
+    fail port_skew/func/slow_1p08V_125C/clk: 0.67378 ns (at most 0.5), u_traceback/g_unit[1].u_unit/tag_count_2[3]$_DFF_PN0_/CLK at 2.388, mean 1.714; 110 of 2000 port registers over
+    fail port_skew/func/typ_1p20V_25C/clk: 0.54132 ns (at most 0.5), u_traceback/g_unit[1].u_unit/tag_count_2[3]$_DFF_PN0_/CLK at 1.661, mean 1.119; 52 of 2000 port registers over
+
+All 110 are late, and they are only the port registers among about 1,770
+registers clocked 1.9 to 2.7 ns at the slow corner, where most lie between
+1.5 and 1.8 ns (run 013: 1.3 to 2.0 ns). Their clock paths, read in OpenSTA
+on sign-off's layout and extraction, share the register tree's right half
+(``clkbuf_1_1_0_clk_regs``), which the root reaches over 1.3 mm of wire.
+Two faults put it there:
+
+- the tree stage's rule for displaced buffers (``flow/fec_core/clock.tcl``)
+  moved each buffer over 50 um outside its loads' box onto the load nearest
+  its driver. It moved both level-1 buffers onto children, and then the
+  root, now 85 um outside its new box, onto ``clkbuf_1_0_0_clk_regs`` at
+  (731, 254) um, 1.3 mm from the other child at (2051, 308). In run 013 the
+  root stood at (1343, 394), between its children at 866 and 1848 um;
+- the tree stage hung SRAM group 5 (``g_chan[2].u_deint/u_di64``) on the
+  root net 521 um away, and its buffer drove 624 um of wire (0.31 pF) into
+  the macro at 0.503 ns of slew. The ECO stage's first round, at 0546f9b,
+  mended that by moving the buffer to the macro, fed from its driver's
+  input, which was the root net: the root net's load rose from 0.196 to
+  0.370 pF, the slew at ``clkbuf_1_1_0_clk_regs`` from 0.16 to 0.41 ns,
+  and the half's registers came about 0.2 ns later than on the routed base
+  layout.
+
+On the routed base layout, before the ECO stage, the latest port register
+stood +0.555 ns from the mean at the slow corner (OpenSTA on the layout and
+the base variant's sign-off extraction), so the first fault alone would have
+failed the check. Commit a22fde3 fixes both at their cause: a displaced
+buffer moves to the nearest point of its loads' box; an SRAM is hung only on
+a net with at most 500 clock sinks below it (through buffers and clock
+gates), with a second buffer at the group where its tap is over 300 um away;
+and the ECO stage repeats a slew-only SRAM clock at the pin where its
+driver's input net has more sinks below it than that.
+
 Hand-off views and flat check on run 013's build
 ================================================
 
@@ -240,7 +279,7 @@ What failed or was not run
   steps after them were run in the same clone by a script that repeats the
   target's steps, not by one ``make signoff``.
 - When this was written the partition's sign-off had not ended (drc was
-  running, clocks had failed on two items not yet read), and the top's
+  running, clocks had failed on the two port skew items above), and the top's
   sign-off, the gate-level simulations, the strict antenna deck, flat
   timing, the IR sum and the views had not run on this layout. No verdict
   of release 1.1 exists in this record. The aims (setup of at least
