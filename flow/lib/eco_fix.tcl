@@ -62,6 +62,33 @@ eco_default eco_chain_levels 8
 # layout fed an SRAM 0.6 mm away from the register tree's root net, and half
 # the partition's registers came about 0.3 ns late.
 eco_default eco_max_cone 500
+# Port registers (registers on paths from the data inputs, the reset among
+# them, or to the outputs), ns from the mean register arrival at the slow or
+# the fast corner. Sign-off allows 0.5; the release's aim is 0.40. A port
+# register over eco_port_target is a target, and hangs with at most
+# eco_clock_group others within eco_port_radius um on a buffer of its own,
+# fed from the ungated tree net that puts the group nearest the mean at the
+# slow corner (estimated as the tree stage estimates its hangs). The re-check
+# counts a miss only over eco_port_limit. In release 1.1's first layout the
+# routed tree put 110 port registers over 0.5 ns late, where the tree stage's
+# placement estimates had seen none over 0.25.
+eco_default eco_port_target 0.30
+eco_default eco_port_limit 0.45
+eco_default eco_port_radius 100
+eco_default eco_port_skip_inputs {clk test_mode scan_en scan_*}
+# The hang's estimate: the tap pin's slow arrival, the buffer and the wire
+# from that pin to the group as the tree stage models it. A tap is good when
+# it puts the group within eco_port_window of the mean; one over
+# eco_tap_reach um away counts as eco_tap_reach_cost ns worse, so that a
+# near tap that leaves the group well under the target beats a far one in
+# the window. On run 014's final layout, a window of 0.10 ns and a reach of
+# 600 um (as the tree stage has them) sent half the groups over 1.1 mm.
+eco_default eco_port_window 0.15
+eco_default eco_tap_buffer_delay 0.16
+eco_default eco_tap_wire_delay 0.25e-12
+eco_default eco_tap_wire_square 3.0e-17
+eco_default eco_tap_reach 400
+eco_default eco_tap_reach_cost 0.10
 # Cells that the edits add: clock buffers (record 009) and the buffer after an
 # output over the capacitance limit (record 009)
 eco_default eco_clock_buffer sg13g2_buf_8
@@ -114,6 +141,7 @@ namespace eval eco_fix {
     clock_slew      over  ns     "register and macro clock pins over the clock slew limit, slow corner"
     clock_fanout    over  loads  "clock nets over the fanout limit, antenna diodes aside"
     sram_read       slack ns     "macro clock pins whose read has less setup slack than the target, slow corner"
+    port_skew       over  ns     "port registers' clock pins farther from the mean register arrival than the limit, slow or fast corner"
     macro_antenna   over  ratio  "macro input pins without a diode whose net climbs above the low layers, estimated antenna ratio over the target"
   }
   # macro master -> pin -> {gate area, partial metal area on the low layers}
@@ -306,8 +334,9 @@ proc eco_fix::by_excess {records} {
   }}} $records]
 }
 
-proc eco_fix::query {} {
+proc eco_fix::query {{port_limit ""}} {
   variable clock_slews
+  if {$port_limit eq ""} { set port_limit $::eco_port_target }
   set found [dict create]
 
   # timing, one corner at a time
@@ -361,8 +390,166 @@ proc eco_fix::query {} {
   dict set found clock_fanout [by_excess $split]
 
   dict set found sram_read [sram_reads]
+  dict set found port_skew [port_strays $port_limit]
   dict set found macro_antenna [macro_antennas]
   return $found
+}
+
+# Clock pins of the port registers: flip-flops that start a path to an
+# output or end one from a data input (the reset's recovery and removal
+# endpoints among them)
+proc eco_fix::port_registers {} {
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set skip 0
+    foreach pattern $::eco_port_skip_inputs {
+      if {[string match $pattern $name]} { set skip 1 }
+    }
+    if {!$skip} { lappend inputs $port }
+  }
+  set pins [concat [get_fanin -to [all_outputs] -flat -startpoints_only] \
+    [get_fanout -from $inputs -flat -endpoints_only]]
+  set registers [dict create]
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    if {![string match sg13g2_*df* [get_property $inst ref_name]]} continue
+    set clock [sta::find_pin "[get_full_name $inst]/CLK"]
+    if {$clock ne "NULL" && $clock ne ""} { dict set registers [get_full_name $clock] $clock }
+  }
+  return [dict values $registers]
+}
+
+# Port registers farther than limit (ns) from the mean at the slow or the
+# fast corner: name, distance, limit, pin, and the slow arrival's offset
+proc eco_fix::port_strays {limit} {
+  set means [dict create]
+  foreach corner {slow fast} {
+    dict set means $corner [mean_register_arrival $corner]
+  }
+  set strays {}
+  foreach pin [port_registers] {
+    set worst 0.0
+    set offset 0.0
+    foreach corner {slow fast} {
+      set arrival [clock_arrival $pin $corner]
+      if {$arrival eq ""} continue
+      set distance [expr {($arrival - [dict get $means $corner]) * 1e9}]
+      if {abs($distance) > abs($worst)} { set worst $distance }
+      if {$corner eq "slow"} { set offset $distance }
+    }
+    if {abs($worst) > $limit} {
+      lappend strays [list [get_full_name $pin] [expr {abs($worst)}] $limit $pin $offset]
+    }
+  }
+  return [by_excess $strays]
+}
+
+# A clock pin may change branch only if buffers alone lie between it and the
+# clock port: a register behind a clock gate keeps its gate
+proc eco_fix::ungated {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 64} {incr level} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} { return 0 }
+    set net [[[$driver getInst] getFirstInput] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# Ungated clock nets that a buffer drives, with room for more loads and at
+# most eco_max_cone sinks below them: net, room under the fanout limit, and
+# each pin's point with its slow arrival. Read before any edit, while the
+# extraction matches.
+proc eco_fix::clock_taps {} {
+  variable block
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set room [expr {$::eco_fanout_limit - [llength [loads $net]]}]
+    if {[$net getSigType] ne "CLOCK" || $room <= 0} continue
+    if {![ungated $output] || [cone $net] > $::eco_max_cone} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[is_antenna $iterm]} continue
+      set pin [sta_pin $iterm]
+      if {$pin eq "" || $pin eq "NULL"} continue
+      set arrival [clock_arrival $pin $::eco_setup_corner]
+      if {$arrival ne ""} { lappend points [list [dbu_point $iterm] $arrival] }
+    }
+    if {[llength $points]} { lappend taps [list $net $room $points] }
+  }
+  return $taps
+}
+
+# Port registers over the target hang in groups on buffers of their own (see
+# eco_port_target); returns the touched nets
+proc eco_fix::hang_port_strays {strays taps mean} {
+  set touched {}
+  set window [expr {$::eco_port_window * 1e-9}]
+  set sinks {}
+  foreach record $strays {
+    lassign $record name distance limit pin offset
+    set iterm [db_iterm $pin]
+    if {![ungated $iterm]} {
+      say "port register $name ([format %+.3f $offset] ns at the slow corner) is behind a clock gate and stays"
+      continue
+    }
+    lappend sinks $iterm
+  }
+  # groups: seeds from the latest pin's neighbourhood outwards
+  set radius [ord::microns_to_dbu $::eco_port_radius]
+  while {[llength $sinks]} {
+    set seed [dbu_point [lindex $sinks 0]]
+    set near [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [manhattan $seed [dbu_point $iterm]] }]]
+    set group {}
+    foreach entry $near {
+      lassign $entry iterm distance
+      if {[llength $group] == $::eco_clock_group || $distance > $radius} break
+      lappend group $iterm
+    }
+    set sinks [lmap iterm $sinks { expr {[lsearch -exact $group $iterm] < 0 ? $iterm : [continue]} }]
+    set centre [centre $group]
+    set best ""
+    set index 0
+    foreach tap $taps {
+      lassign $tap net room points
+      foreach point $points {
+        lassign $point at_point arrival
+        set length [ord::dbu_to_microns [manhattan $at_point $centre]]
+        set at [expr {$arrival + $::eco_tap_buffer_delay * 1e-9 + $::eco_tap_wire_delay * $length \
+          + $::eco_tap_wire_square * $length * $length}]
+        set error [expr {max(abs($at - $mean) - $window, 0.0) + ($length > $::eco_tap_reach ? $::eco_tap_reach_cost * 1e-9 : 0.0)}]
+        set score [expr {$error * 1e16 + $length}]
+        if {$best eq "" || $score < [lindex $best 1]} { set best [list $index $score $length $at] }
+      }
+      incr index
+    }
+    if {$best eq ""} { error "ECO: no clock tap for the port registers at [pin_name [lindex $group 0]]" }
+    lassign $best index score length at
+    lassign [lindex $taps $index] source room points
+    if {$room > 1} {
+      lset taps $index 1 [expr {$room - 1}]
+    } else {
+      set taps [lreplace $taps $index $index]
+    }
+    set leaves [lsort -unique [lmap iterm $group { [$iterm getNet] getName }]]
+    set branch [clock_buffer $source $group]
+    lappend touched [$source getName] [$branch getName] {*}$leaves
+    foreach leaf $leaves {
+      lassign [remove_unloaded [[ord::get_db_block] findNet $leaf]] removed kept
+      if {[llength $removed] && $kept ne "NULL"} { lappend touched [$kept getName] }
+    }
+    say "port registers: [llength $group] pins from [pin_name [lindex $group 0]] on [$source getName],\
+      [format %.0f $length] um away, estimated [format %+.3f [expr {($at - $mean) * 1e9}]] ns from the mean at the slow corner"
+  }
+  return [lsort -unique $touched]
 }
 
 # SRAM reads: the worst setup slack at the macro's outputs that its clock pin
@@ -967,6 +1154,12 @@ proc eco_fix::main {} {
     }
   }
   set split_nets [lmap record [dict get $found clock_fanout] { lindex $record 3 }]
+  set port_taps {}
+  set port_mean ""
+  if {[llength [dict get $found port_skew]]} {
+    set port_taps [clock_taps]
+    set port_mean [mean_register_arrival $::eco_setup_corner]
+  }
   set heavy [lmap record [dict get $found max_capacitance] { list {*}$record capacitance }]
   foreach record [dict get $found max_slew] { lappend heavy [list {*}$record slew] }
 
@@ -1004,6 +1197,9 @@ proc eco_fix::main {} {
   lappend touched {*}[fix_macro_clocks $macro_plans]
   lappend touched {*}[split_clock_nets $split_nets]
   lappend touched {*}[buffer_far_sinks $far_sinks]
+  if {[llength [dict get $found port_skew]]} {
+    lappend touched {*}[hang_port_strays [dict get $found port_skew] $port_taps $port_mean]
+  }
   global_connect
 
   # Repairs, each only where its classes had targets, electrical first.
@@ -1168,7 +1364,7 @@ proc eco_fix::recheck {reports} {
   }
   report_worst_slack -max
   report_worst_slack -min
-  set found [query]
+  set found [query $::eco_port_limit]
   set hit [report $found {ECO re-check}]
   if {[llength $hit]} {
     set lines [lmap class $hit {
