@@ -4,9 +4,11 @@
 # routed run (variant base) with sign-off's extraction of it, and the classes
 # that record 013's routed run has: hold at the fast corner, slew,
 # capacitance, register clock slew and SRAM input pins on climbing nets over
-# the antenna target. The routed runs of records 006 to 008 also had setup
-# and recovery, hold at the slow corner, clock buffers over the fanout limit
-# and an SRAM read under the target; name those classes for such a layout.
+# the antenna target, with the port registers over their target from the
+# mean that record 015's routed run has too. The routed runs of records 006
+# to 008 also had setup and recovery, hold at the slow corner, clock buffers
+# over the fanout limit and an SRAM read under the target; name those
+# classes for such a layout.
 # The layout must be built (make core-route core-finish) and that extraction
 # made (the first step of core-eco).
 #
@@ -16,7 +18,7 @@
 ECO_BAD_VARIANT ?= base
 ECO_BAD_SPEF ?= build/signoff_runs/fec_core.routed.base/parasitics
 ECO_BAD_WORK ?= $(BUILD)/fec_core
-ECO_BAD_CLASSES ?= hold_fast max_slew max_capacitance clock_slew macro_antenna
+ECO_BAD_CLASSES ?= hold_fast max_slew max_capacitance clock_slew port_skew macro_antenna
 ECO_BAD_DIR ?= build/checks/eco_fix_bad
 
 .PHONY: eco-fix-bad
