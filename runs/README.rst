@@ -34,6 +34,9 @@ run    what                                  stage         setup WNS    setup TN
        both levels PASS, release 1.0                                                                            strict
                                                                                                                 antenna 0
 014    balanced clocks and fanout trees;     routed        +0.10 ns     0            see record     0           0, flow     4,579 data buffers and 487
-       partition routed, ECO stage's re-     partition     flow                                                         delay cells before the ECO
-       check failed and fixed at cause                                                                                  stage (5,163 and 435 in 013)
+       partition routed, ECO stage's re-     partition     flow                                                             delay cells before the ECO
+       check failed and fixed at cause                                                                                      stage (5,163 and 435 in 013)
+015    tree fixes for port skew; run cut     routed        not read     not read     not read       not read    0, flow     run ended in its first ECO
+       off in its first ECO round            partition                                                                      round; extra DRC rules on
+                                                                                                                            014's final: 0 errors
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
