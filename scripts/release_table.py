@@ -5,14 +5,19 @@ a run record and the README.
 Each build folder is what ``make signoff`` leaves: ``signoff/LEVEL/report.json``
 for both levels, ``steps/times.txt`` and the console logs of the flat timing
 and IR sum steps in ``steps/``. A figure, report or log line that is missing
-stops the script with an error, never a blank cell.
+stops the script with an error, never a blank cell. Where the old build is
+gone, ``--old-figures`` reads its column from a CSV of figure, value and
+source (runs/release-1.0.csv, transcribed from run records), and every row
+of the new column must have a row there.
 
     python3 scripts/release_table.py --old build-1.0 --new build \
-        --old-name "1.0 (run 013)" --new-name "1.1 (run 015)" \
+        --old-name "1.0 (run 013)" --new-name "1.1 (run 016)" \
         --old-counts old_counts.txt --new-counts new_counts.txt
+    python3 scripts/release_table.py --old-figures runs/release-1.0.csv --new build ...
 """
 
 import argparse
+import csv
 import json
 import re
 import sys
@@ -72,7 +77,9 @@ def times(build):
         fields = line.split()
         if len(fields) != 4 or not fields[1].isdigit() or not fields[3].isdigit():
             fail(f"{path}: unparsed line {line!r}")
-        steps[fields[0]] = (int(fields[1]), int(fields[3]))
+        if not re.fullmatch(r"\d\d:\d\d", fields[2]):
+            fail(f"{path}: unparsed start in {line!r}")
+        steps[fields[0]] = (int(fields[1]), fields[2], int(fields[3]))
     return steps
 
 
@@ -101,6 +108,7 @@ def column(build, count_file):
         rows[f"clock slew, {level}, typ (ps)"] = f"{figure(data, 'clock_slew_ps', path):.1f}"
         rows[f"static IR drop, {level} (%)"] = f"{figure(data, 'ir_drop_pct', path):.2f}"
         rows[f"power, {level} (mW)"] = f"{figure(data, 'power_mw', path):.1f}"
+        rows[f"cells at synthesis, {level}"] = f"{int(figure(data, 'synth_cells', path)):,}"
         rows[f"placed cells, {level}"] = f"{int(figure(data, 'placed_cells', path)):,}"
         rows[f"DRC, {level}"] = drc_text(data, path)
         if level == "fec_core" and count_file:
@@ -111,8 +119,39 @@ def column(build, count_file):
         slack = re.search(rf"worst {check} slack (-?[\d.]+) ns", verdict)
         rows[f"flat {check}, {corner} (ns)"] = f"{float(slack.group(1)):+.3f}" if slack else verdict
     rows["IR drop over both levels (%)"] = step_line(build, "ir-sum", r"IR SUM PASS: worst \S+ at ([\d.]+)% of")
-    for step, (status, seconds) in times(build).items():
-        rows[f"step {step} (s)"] = f"{seconds:,}" + ("" if status == 0 else f" (exit {status})")
+    steps = times(build)
+    for step, (status, start, seconds) in steps.items():
+        rows[f"step {step} (min)"] = f"{seconds / 60:.1f}" + ("" if status == 0 else f" (exit {status})")
+    rows["make signoff, start to end (min)"] = f"{wall_minutes(steps):.0f}"
+    return rows
+
+
+def wall_minutes(steps):
+    """from the first step's start to the last step's end; starts are HH:MM
+    and a start before the first one is on the next day"""
+    starts = []
+    for status, start, seconds in steps.values():
+        hours, minutes = (int(x) for x in start.split(":"))
+        starts.append((hours * 60 + minutes, seconds))
+    first = starts[0][0]
+    ends = [(start if start >= first else start + 24 * 60) + seconds / 60 for start, seconds in starts]
+    return max(ends) - first
+
+
+def old_figures(path):
+    """the old column from a CSV of figure, value, source"""
+    if not Path(path).is_file():
+        fail(f"no {path}")
+    rows = {}
+    with open(path, newline="") as handle:
+        for number, row in enumerate(csv.reader(handle), 1):
+            if number == 1:
+                if row != ["figure", "value", "source"]:
+                    fail(f"{path}: header {row}, not figure,value,source")
+                continue
+            if len(row) != 3 or not all(cell.strip() for cell in row):
+                fail(f"{path}: line {number} unparsed: {row}")
+            rows[row[0]] = row[1]
     return rows
 
 
@@ -130,15 +169,24 @@ def table(names, columns):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--old", required=True)
+    old = parser.add_mutually_exclusive_group(required=True)
+    old.add_argument("--old", help="the old build folder")
+    old.add_argument("--old-figures", help="the old column as a CSV of figure, value, source")
     parser.add_argument("--new", required=True)
     parser.add_argument("--old-name", default="old")
     parser.add_argument("--new-name", default="new")
     parser.add_argument("--old-counts", help="scripts/buffer_counts.tcl's output on the old final partition")
     parser.add_argument("--new-counts", help="the same on the new one")
     args = parser.parse_args()
-    print(table([args.old_name, args.new_name],
-                [column(args.old, args.old_counts), column(args.new, args.new_counts)]))
+    new = column(args.new, args.new_counts)
+    if args.old_figures:
+        old = old_figures(args.old_figures)
+        missing = [key for key in new if key not in old]
+        if missing:
+            fail(f"{args.old_figures}: no row for {', '.join(missing)}")
+    else:
+        old = column(args.old, args.old_counts)
+    print(table([args.old_name, args.new_name], [old, new]))
 
 
 if __name__ == "__main__":
