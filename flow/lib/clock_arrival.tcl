@@ -36,7 +36,18 @@ proc mean_register_arrival {corner {macros {RM_IHPSG13_* fec_core}}} {
   return [expr {$total / $count}]
 }
 
+# Where a pin lies, for distances and buffer positions: a standard cell's
+# centre, or a macro pin's own shapes. A macro's centre put buffers meant for
+# an SRAM's clock pin, which lies on its south edge, 220 um away across the
+# macro on its north side, where the legalizer found the nearer rows: in run
+# 016's first ECO round, u_sv0's clock buffers stood at y = 699 um against
+# pins at 438 um, and its clock slew stayed at 0.22 ns.
 proc dbu_point {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { return [list $x $y] }
+  }
+  set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
