@@ -40,6 +40,6 @@ run    what                                  stage         setup WNS    setup TN
        off in its first ECO round            partition                                                                      round; extra DRC rules on
                                                                                                                             014's final: 0 errors
 016    clean make signoff at 0e7b59f;        routed        not read     not read     not read       0           0, flow     ECO stage failed at u_sv0's
-       ECO stage stopped at one SRAM's       partition                                                          clock slew and hold; cause:
-       clock, traced to the pin position                                                                        buffers at macro centres
+       ECO stage stopped at one SRAM's       partition                                                                      clock slew and hold; cause:
+       clock, traced to the pin position                                                                                    buffers at macro centres
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
