@@ -42,4 +42,6 @@ run    what                                  stage         setup WNS    setup TN
 016    clean make signoff at 0e7b59f;        routed        not read     not read     not read       0           0, flow     ECO stage failed at u_sv0's
        ECO stage stopped at one SRAM's       partition                                                                      clock slew and hold; cause:
        clock, traced to the pin position                                                                                    buffers at macro centres
+017    clean make signoff at 09961c7         ECO stage     not read     not read     not read       0           0, flow     three ECO rounds ended with
+       (run not ended when recorded)                                                                                        no misses; sign-off not run
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
