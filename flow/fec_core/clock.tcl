@@ -20,6 +20,18 @@ set ::buffer_delay 0.16e-9
 # the root buffer onto one of its two children 1.3 mm from the other: the
 # half of the registers behind that child came about 0.3 ns late at the slow
 # corner, and the partition's port skew read 0.67 ns against 0.5.
+#
+# The builder's dummy loads (clkload*) stand beside their buffer wherever
+# legalization put it, so they do not count in the box, and they move with
+# their buffer. Counted, a dummy kept clkbuf_7_115__f_clk_regs 546 um north of
+# its three leaf buffers, and the branch under it, which ran north and south
+# four times, clocked u_rs_dec/u_solve's registers 0.85 ns after the mean
+# at the slow corner (global route): the hold repair then put six delay cells
+# on one of their logic paths, the partition's worst setup path in run 018
+# (+0.171 ns at the slow corner).
+proc dummy_load {iterm} {
+  return [string match clkload* [[$iterm getInst] getName]]
+}
 proc on_macro {point} {
   lassign $point x y
   foreach macro [[ord::get_db_block] getInsts] {
@@ -43,7 +55,9 @@ foreach inst [$block getInsts] {
 set displaced 0
 foreach entry [lsort -integer -decreasing -index 1 $tree_buffers] {
   set inst [lindex $entry 0]
-  set loads [sink_iterms [[$inst findITerm X] getNet]]
+  set sinks [sink_iterms [[$inst findITerm X] getNet]]
+  set loads [lmap iterm $sinks { expr {[dummy_load $iterm] ? [continue] : $iterm} }]
+  set dummies [lmap iterm $sinks { expr {[dummy_load $iterm] ? [$iterm getInst] : [continue]} }]
   set driver [driver_iterm [[$inst findITerm A] getNet]]
   if {![llength $loads] || $driver eq ""} continue
   set xs [lmap iterm $loads { lindex [dbu_point $iterm] 0 }]
@@ -61,6 +75,7 @@ foreach entry [lsort -integer -decreasing -index 1 $tree_buffers] {
     set where "beside [[$nearest getInst] getName] (the box's point lies on a macro)"
   }
   $inst setLocation {*}$to
+  foreach dummy $dummies { $dummy setLocation {*}$to }
   incr displaced
   puts [format "tree buffer %s: %.0f um outside its loads, moved %s" [$inst getName] \
     [ord::dbu_to_microns $outside] $where]
