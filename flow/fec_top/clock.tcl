@@ -96,8 +96,12 @@ proc root_delay {clock targets} {
   set added 0
   set misses [list [root_miss $clock $targets]]
   while {[clock_mean $clock slow] < [dict get $targets slow]} {
+    # The net's name differs from its driver's: with both named
+    # aclk_root_delay_0, the netlist declared the name twice (Icarus Verilog
+    # stopped on it in the gate-level simulations) and sign-off's parasitics
+    # check found those nets without parasitics (run 018).
     set delay [odb::dbInst_create $block $master ${clock}_root_delay_$added]
-    set net [odb::dbNet_create $block ${clock}_root_delay_$added]
+    set net [odb::dbNet_create $block ${clock}_root_delay_net_$added]
     $net setSigType CLOCK
     set input [[$root_inst findITerm A] getNet]
     [$root_inst findITerm A] disconnect
