@@ -44,4 +44,7 @@ run    what                                  stage         setup WNS    setup TN
        clock, traced to the pin position                                                                                    buffers at macro centres
 017    clean make signoff at 09961c7         ECO stage     not read     not read     not read       0           0, flow     three ECO rounds ended with
        (run not ended when recorded)                                                                                        no misses; sign-off not run
+018    clean make signoff at 8850bf4;        GDS           +0.171 ns    0            +0.094 ns      0           0, extra    partition PASS; top failed:
+       partition PASS with extra DRC                       sign-off                  sign-off                   rules       a root delay net named as
+       rules, top failed on net names                      partition                 partition                              its buffer; fixed in 59d4331
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
