@@ -35,8 +35,11 @@ views:
 		VIEWS_SDC=$(VIEWS_WORK)/write/model.sdc VIEWS_SPEF=$(VIEWS_DIR)/fec_top_$(corner).spef \
 		VIEWS_LIBRARY=fec_top_$(corner) VIEWS_OUT=$(VIEWS_DIR)/fec_top_$(corner).lib \
 		openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/views_timing.tcl > $(VIEWS_WORK)/write/timing_$(corner).log 2>&1 && ) true
-	$(foreach mode,$(VIEWS_MODES),VIEWS_LIBERTY="$(call views_libs,slow,$(call views_pvt,slow))" VIEWS_NETLIST=$(VIEWS_DIR)/fec_top.v VIEWS_TOP=fec_top \
-		VIEWS_SPEF=$(VIEWS_DIR)/fec_top_slow.spef VIEWS_CONSTRAINTS=constraints/fec_top.$(mode).sdc VIEWS_OUT=$(VIEWS_DIR)/fec_top.$(mode).sdc \
+	$(foreach mode,$(VIEWS_MODES),VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+		$(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY_$(corner)="$(call views_libs,$(corner),$(call views_pvt,$(corner)))" \
+			VIEWS_SPEF_$(corner)=$(VIEWS_DIR)/fec_top_$(corner).spef) \
+		VIEWS_NETLIST=$(VIEWS_DIR)/fec_top.v VIEWS_TOP=fec_top \
+		VIEWS_CONSTRAINTS=constraints/fec_top.$(mode).sdc VIEWS_OUT=$(VIEWS_DIR)/fec_top.$(mode).sdc \
 		sta -no_splash -exit -threads $(VIEWS_THREADS) scripts/views_sdc.tcl > $(VIEWS_WORK)/write/sdc_$(mode).log 2>&1 && ) true
 	@ls -l $(VIEWS_DIR)
 
