@@ -47,4 +47,8 @@ run    what                                  stage         setup WNS    setup TN
 018    clean make signoff at 8850bf4;        GDS           +0.171 ns    0            +0.094 ns      0           0, extra    partition PASS; top failed:
        partition PASS with extra DRC                       sign-off                  sign-off                   rules       a root delay net named as
        rules, top failed on net names                      partition                 partition                              its buffer; fixed in 59d4331
+019    clean make signoff at 59d4331;        GDS           +0.583 ns    0            +0.096 ns      0           0, both     release 1.1; flat +0.601 /
+       both levels PASS, make release                      sign-off                  sign-off                   levels,     +0.053 ns; views-check
+       PASS; views-check 43 of 44                          partition                 partition                  extra       failed 1 verdict, fixed in
+                                                                                                                rules       4106c84
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
