@@ -628,9 +628,14 @@ view                      contents
 ========================  =====================================================
 
 Each SDC is written by OpenSTA from the project's constraints of its mode,
-read with the slow corner's parasitics and the clocks propagated. Every port
-budget is then a number against the register that the constraints chose at
-the slow corner, and the file sources nothing.
+read with the libraries and parasitics of the slow, typical and fast
+corners and the clocks propagated. Every port budget is then a number
+against one reference register, the one whose clock arrival lies nearest
+the mean at all three corners together, and the file sources nothing.
+Sign-off picks that register at each corner in a session of its own, so the
+budgets of one SDC can stand a few picoseconds off sign-off's at a corner;
+on run 019's build the worst difference of slack was 5.4 ps (functional and
+scan shift setup at the slow corner), within the read-back's 10 ps.
 
 ``make views-check`` reads every view back with a tool that consumes it, and
 ``make views-bad`` plants one fault in a copy of the views for each case of
