@@ -230,6 +230,12 @@ What stays open
   more than two.
 - The top's hold slack (+0.053 ns) is half release 1.0's (+0.110 ns),
   limited by the register interface's input budget.
+- The reset reaches its farthest register (``bist_done``) through one delay
+  cell and eleven buffers in series, most of them the resizer's wire
+  repeaters and fanout buffers; ``fanout_274`` drives 0.40 pF at 0.64 ns of
+  slew. The recovery check passes with +3.353 ns at the slow corner, but the
+  reset is not yet a distribution built by location as the fanout nets
+  are.
 - Six boundary paths exceed the top's side of their budget (above); the
   budgets hold with over 3 ns of path slack, but the split of the
   ``ts_*`` budgets is not re-derived.
