@@ -219,9 +219,8 @@ What stays open
 ===============
 
 - ``views-check`` failed in this clean run; its fix (4106c84) passed on this
-  run's build as a rerun of the step, and a clean ``make signoff`` of
-  4106c84 (run 020, started at 20:35) had not ended when this record was
-  written.
+  run's build as a rerun of the step, and run 020, a clean ``make signoff``
+  of 4106c84 started at 20:35, passed every step (record 020).
 - The delay cells did not fall: 1,079 against 972. By instance name, 148
   stand in ``u_rs_dec``, 54 to 66 in each deinterleaver, 6 to 52 in each
   trellis engine and 195 carry no hierarchy in their names; at most two

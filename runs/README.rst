@@ -51,4 +51,8 @@ run    what                                  stage         setup WNS    setup TN
        both levels PASS, make release                      sign-off                  sign-off                   levels,     +0.053 ns; views-check
        PASS; views-check 43 of 44                          partition                 partition                  extra       failed 1 verdict, fixed in
                                                                                                                 rules       4106c84
+020    clean make signoff at 4106c84,        GDS           +0.583 ns    0            +0.096 ns      0           0, both     release 1.1: netlists and
+       every step passed; make release                     sign-off                  sign-off                   levels,     figures equal to run 019's
+       PASS at both levels                                 partition                 partition                  extra
+                                                                                                                rules
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
