@@ -14,3 +14,15 @@ foreach net {VDD VSS} {
 }
 # build/flow/fec_core, beside the level's results
 record_taps $taps [file normalize $::env(RESULTS_DIR)/../../../../power_sources.toml]
+
+# Spare groups on VDD_SW, fixed before the logic is placed (specification,
+# Spare cells and metal-only changes)
+set ::spare_rows {
+  {flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 tie0 sg13g2_tielo tie1 sg13g2_tielo mux sg13g2_mux2_1}
+  {nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 xor0 sg13g2_xor2_1
+   xor1 sg13g2_xor2_1 aoi sg13g2_a21oi_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 buf sg13g2_buf_4
+   tie2 sg13g2_tielo tie3 sg13g2_tielo}
+}
+set ::spare_pitch 230
+set ::spare_reach 150
+source $::env(FLOW_LIB)/spares.tcl

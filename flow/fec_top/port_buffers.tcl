@@ -5,7 +5,7 @@
 # south), the clamp's sg13g2_and2_1 then drove the wire from the partition's
 # pin to the port, 0.8 mm for dec_*. The buffer goes next to its clamp and
 # drives that wire itself. The cells that boundary.tcl fixed are released, so
-# that detailed placement legalizes them with the rest.
+# that detailed placement legalizes them with the rest. The spares stay fixed.
 
 set block [ord::get_db_block]
 set moved 0
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 
 set released 0
 foreach inst [$block getInsts] {
-  if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+  if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM" && ![string match spare_* [$inst getName]]} {
     $inst setPlacementStatus PLACED
     incr released
   }

@@ -44,3 +44,13 @@ lappend taps {*}[north_taps $block]
 record_taps $taps [file normalize $::env(RESULTS_DIR)/../../../../power_sources.toml]
 
 tap_pins $block $taps [dict get $::outline strap_width]
+
+# Spare groups on VDD, one row each along the strip (specification, Spare
+# cells)
+set ::spare_rows {
+  {flop0 sg13g2_sdfrbpq_1 nand0 sg13g2_nand2_1 nor0 sg13g2_nor2_1 inv0 sg13g2_inv_1 tie0 sg13g2_tielo
+   tie1 sg13g2_tielo}
+}
+set ::spare_pitch 270
+set ::spare_reach 150
+source $::env(FLOW_LIB)/spares.tcl
