@@ -10,6 +10,7 @@
 
 source $::env(FLOW_LIB)/clock_arrival.tcl
 source $::env(FLOW_LIB)/clock_edit.tcl
+source $::env(FLOW_LIB)/control_trees.tcl
 
 set fanout_limit 8
 set block [ord::get_db_block]
@@ -17,7 +18,7 @@ set master [[ord::get_db] findMaster sg13g2_buf_4]
 
 set nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   set clocked [lsearch -exact [lmap iterm $loads { [$iterm getMTerm] getSigType }] CLOCK]
   if {[llength $loads] > $fanout_limit && $clocked < 0} {

@@ -1,0 +1,118 @@
+# Control nets as buffer trees by location, before the resizer's repair
+#
+# A net is a control net when more than half of its loads are asynchronous
+# reset, set or scan enable pins: the resets behind their synchronizers (or
+# the partition's reset port), scan_en and test_mode. Each gets a tree of at
+# most eight loads a buffer, grouped by location level by level, with the
+# groups' reach growing from the leaves to the root, and its buffers sized
+# for their load at the slow corner. Nets and buffers are marked dont_touch
+# afterwards, so that neither the resizer's repeaters nor hold repair string
+# chains along them (release 1.1 had 13 buffers in series below scan_en and
+# a delay cell ahead of the reset).
+
+source $::env(FLOW_LIB)/clock_arrival.tcl
+source $::env(FLOW_LIB)/clock_edit.tcl
+
+set ::control_pins {RESET_B SET_B SCE}
+set ::control_fanout 8
+set ::control_spans {80 250 600 1500 100000}
+set ::control_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::control_slew_target 0.3
+
+proc control_loads {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+proc is_control_net {net} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} { return 0 }
+  set loads [control_loads $net]
+  if {[llength $loads] <= $::control_fanout} { return 0 }
+  set control 0
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] in $::control_pins} { incr control }
+  }
+  return [expr {2 * $control > [llength $loads]}]
+}
+
+set block [ord::get_db_block]
+set nets [lmap net [$block getNets] { expr {[is_control_net $net] ? $net : [continue]} }]
+
+set index 0
+set buffers {}
+foreach net $nets {
+  set loads [control_loads $net]
+  set count [llength $loads]
+  set level 0
+  while {[llength $loads] > $::control_fanout} {
+    set span [ord::microns_to_dbu [lindex $::control_spans [expr {min($level, [llength $::control_spans] - 1)}]]]
+    set master [[ord::get_db] findMaster [lindex $::control_sizes [expr {min($level, [llength $::control_sizes] - 1)}]]]
+    set next {}
+    foreach group [groups_by_location $loads $::control_fanout $span] {
+      set buffer [odb::dbInst_create $block $master control_$index]
+      set branch [odb::dbNet_create $block control_net_$index]
+      incr index
+      $buffer setLocation {*}[centre_of $group]
+      $buffer setPlacementStatus PLACED
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      lappend next [$buffer findITerm A]
+      lappend buffers $buffer
+    }
+    set loads $next
+    incr level
+  }
+  puts "control tree: [$net getName], $count loads, $level levels"
+}
+
+# Sizes for the load, the root's buffer too: up one size while the slew at
+# any load is over the target
+foreach net $nets {
+  set driver [driver_iterm $net]
+  if {$driver ne "" && [[[$driver getInst] getMaster] getName] in $::control_sizes} {
+    lappend buffers [$driver getInst]
+  }
+}
+estimate_parasitics -placement
+for {set pass 0} {$pass < 3} {incr pass} {
+  set resized 0
+  foreach buffer $buffers {
+    set output [$buffer findITerm X]
+    set worst 0.0
+    foreach iterm [sink_iterms [$output getNet]] {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set size [lsearch -exact $::control_sizes [[$buffer getMaster] getName]]
+    if {$worst > $::control_slew_target && $size < [llength $::control_sizes] - 1} {
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $::control_sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  if {!$resized} break
+  estimate_parasitics -placement
+}
+
+foreach buffer $buffers {
+  $buffer setDoNotTouch 1
+}
+foreach net $nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set input [$driver findITerm A]
+      if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL" \
+            && [llength [[$input getNet] getBTerms]]} {
+        [$input getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+foreach buffer $buffers {
+  [[$buffer findITerm X] getNet] setDoNotTouch 1
+}
+puts "control trees: [llength $nets] nets, $index buffers"
