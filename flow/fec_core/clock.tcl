@@ -274,6 +274,9 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 report_clock_skew >> $::env(REPORTS_DIR)/4_clock_latency.rpt
 
+# chains by leaf net before hold repair
+reorder_scan_chains 8
+
 # setup and hold repair against the tree
 repair_timing_helper
 detailed_placement

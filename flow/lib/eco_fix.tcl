@@ -27,11 +27,19 @@ eco_default eco_setup_corner slow
 eco_default eco_hold_corners {slow fast}
 # Margins of the repairs (record 007): slew and capacitance
 # margin of repair_design in percent (the flow's none left 14 pins over the
-# capacitance limit in sign-off), setup and hold margins in ns (0.05 left
-# misses, a hold margin of 0.2 took 6,300 cells)
+# capacitance limit in sign-off), setup margin in ns
 eco_default eco_margin 20
 eco_default eco_setup_margin 0.1
-eco_default eco_hold_margin 0.1
+# Hold: slack under the target (ns) makes a target, and the repair aims at
+# the target plus what rerouting takes back. Of the 925 endpoints that
+# release 1.1's first round repaired to 0.1 ns, 18 came back under 0.08 ns
+# and 10 under 0.05 ns on sign-off's extraction, so 0.02 ns is kept for the
+# reroute and the few that lose more go to the next round. The last round's
+# re-check counts only slack under 0 as a miss, so that a layout between 0
+# and the target is written rather than stopped.
+eco_default eco_hold_target 0.05
+eco_default eco_hold_margin 0.07
+set ::eco_hold_floor $::eco_hold_target
 eco_default eco_repair_tns 100
 # Liberty's fanout limit, which sign-off holds on clock nets too (antenna
 # diodes aside), and the most loads a split clock group gets (record 007)
@@ -133,8 +141,8 @@ namespace eval eco_fix {
   # slack under the limit; over: the value is over the limit), unit, text
   variable classes {
     setup           slack ns     "setup and recovery slack under 0, slow corner"
-    hold_slow       slack ns     "hold and removal slack under 0, slow corner"
-    hold_fast       slack ns     "hold and removal slack under 0, fast corner"
+    hold_slow       slack ns     "hold and removal slack under the target, slow corner"
+    hold_fast       slack ns     "hold and removal slack under the target, fast corner"
     max_slew        over  ns     "pins over their slew limit"
     max_capacitance over  pF     "drivers over their capacitance limit"
     max_fanout      over  loads  "drivers of data nets over their fanout limit, antenna diodes aside"
@@ -302,11 +310,12 @@ proc eco_fix::is_macro {pin} {
 # name, its figure, the limit it is held to, and what the fix works on
 
 proc eco_fix::path_misses {min_max scene} {
+  set target [expr {$min_max eq "min" ? $::eco_hold_floor : 0.0}]
   set misses {}
-  foreach end [find_timing_paths -path_delay $min_max -scenes $scene -slack_max 0 \
+  foreach end [find_timing_paths -path_delay $min_max -scenes $scene -slack_max $target \
                  -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set slack [num [get_property $end slack]]
-    if {$slack >= 0} continue
+    if {$slack >= $target} continue
     set pin [$end pin]
     lappend misses [list [get_full_name $pin] $slack 0 $pin]
   }
@@ -1265,7 +1274,8 @@ proc eco_fix::main {} {
   # only new and resized cells may move
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+          && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -1364,6 +1374,9 @@ proc eco_fix::recheck {reports} {
   }
   report_worst_slack -max
   report_worst_slack -min
+  if {![info exists ::env(ECO_NEXT_ROUND)] || !$::env(ECO_NEXT_ROUND)} {
+    set ::eco_hold_floor 0.0
+  }
   set found [query $::eco_port_limit]
   set hit [report $found {ECO re-check}]
   if {[llength $hit]} {

@@ -12,6 +12,7 @@ set ::synchronizer_modules {sync_2ff reset_sync}
 proc scan_flops {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[$inst findITerm SCD] ne "NULL"} {
       lappend found $inst
     }
@@ -227,4 +228,114 @@ proc stitch_scan_chains {plan} {
   if {$unstitched} {
     error "$unstitched scan flops are on no planned clock"
   }
+}
+
+# Once the clock tree is built, the flops between two fixed points of a
+# chain are taken leaf net by leaf net, each leaf where the chain first
+# reached it. A shift from one leaf to the next is a hold path across the
+# tree's skew, and in release 1.1 such paths took 627 of the partition's
+# 1,079 delay cells. The ends of a chain and the synchronizer stages stay
+# where they are.
+proc reorder_scan_chains {chains} {
+  set block [ord::get_db_block]
+  set anchors [dict create]
+  foreach group [synchronizer_groups [scan_flops]] {
+    foreach inst $group { dict set anchors [$inst getName] 1 }
+  }
+  set hops_before 0
+  set hops_after 0
+  for {set bit 0} {$bit < $chains} {incr bit} {
+    set chain {}
+    set net [port_net "scan_in\[$bit\]"]
+    while {[set next [scan_successor $net]] ne ""} {
+      lappend chain $next
+      set net [[$next findITerm Q] getNet]
+    }
+    if {[llength $chain] < 3} {
+      error "scan chain $bit: [llength $chain] flops found from scan_in\[$bit\]"
+    }
+    set leaf [dict create]
+    foreach inst $chain {
+      set clock [[$inst findITerm CLK] getNet]
+      dict set leaf [$inst getName] [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+    }
+
+    # segments between fixed flops, each grouped by leaf net
+    set order {}
+    set segment {}
+    set last [expr {[llength $chain] - 1}]
+    for {set index 0} {$index <= $last} {incr index} {
+      set inst [lindex $chain $index]
+      if {$index == 0 || $index == $last || [dict exists $anchors [$inst getName]]} {
+        lappend order {*}[group_by_leaf $segment $leaf] $inst
+        set segment {}
+      } else {
+        lappend segment $inst
+      }
+    }
+
+    set previous [[[lindex $order 0] findITerm SCD] getNet]
+    set previous_leaf ""
+    foreach inst $chain {
+      if {$previous_leaf ne "" && [dict get $leaf [$inst getName]] ne $previous_leaf} { incr hops_before }
+      set previous_leaf [dict get $leaf [$inst getName]]
+    }
+    set previous_leaf ""
+    foreach inst $order {
+      set scan_input [$inst findITerm SCD]
+      set old [$scan_input getNet]
+      if {$old ne $previous} {
+        $scan_input disconnect
+        $scan_input connect $previous
+        remove_unloaded_buffers $old
+      }
+      set previous [[$inst findITerm Q] getNet]
+      if {$previous_leaf ne "" && [dict get $leaf [$inst getName]] ne $previous_leaf} { incr hops_after }
+      set previous_leaf [dict get $leaf [$inst getName]]
+    }
+  }
+  puts "scan chains by leaf: $hops_before shifts between leaf nets before, $hops_after after"
+}
+
+# The scan flop whose SCD this net reaches, directly or through buffers
+proc scan_successor {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return $inst }
+      if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Buffers that a rewired scan input leaves without a load go, up the chain
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf_|dlygate)} [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc group_by_leaf {insts leaf} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [dict get $leaf [$inst getName]] $inst
+  }
+  return [concat {*}[dict values $groups]]
 }
