@@ -22,11 +22,11 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 
 # Budgets count from the mean clock arrival at the partition's registers,
-# which the top brings to the strip's mean (specification, Port budgets).
-# The top takes at most 1.0 ns into the partition and 1.2 ns out of it
-# through the clamps. Every minimum is -0.2 ns: a strip port register may
-# lead the strip's mean by 0.2 ns and the partition's mean may trail it by
-# 0.1 ns, less at least 0.1 ns of clock to output.
+# which the top brings to the strip's mean. Each maximum is the outside
+# budget, if any, plus the top's share of the interface. Every minimum is
+# -0.2 ns: a strip port register may lead the strip's mean by 0.2 ns and the
+# partition's mean may trail it by 0.1 ns, less at least 0.1 ns of clock to
+# output.
 set outside [at_mean_arrival clk]
 
 # equalizer symbols, unregistered through the top
@@ -41,13 +41,19 @@ set_output_delay {*}$outside -min -0.2 $decisions
 
 # control from the strip registers (sequencer, BIST, u_axis_out)
 set control [get_ports {rst_n sym_enable drain_req bist_mode bist_elem* bist_go ts_tready}]
-set_input_delay {*}$outside -max 1.0 $control
+set_input_delay {*}$outside -max 1.5 $control
 set_input_delay {*}$outside -min -0.2 $control
 
-# status to the strip registers, packets to u_axis_out
-set status [get_ports {ts_tvalid ts_tdata* ts_tlast ts_tid* ts_tuser out_idle chan_locked* cw_* bist_done bist_fail*}]
-set_output_delay {*}$outside -max 1.2 $status
+# status to the strip registers
+set status [get_ports {out_idle chan_locked* cw_* bist_done bist_fail*}]
+set_output_delay {*}$outside -max 1.4 $status
 set_output_delay {*}$outside -min -0.2 $status
+
+# Packets get the largest share, because the top's side runs on through the
+# take logic and beat multiplexer of u_axis_out before its registers.
+set packets [get_ports {ts_tvalid ts_tdata* ts_tlast ts_tid* ts_tuser}]
+set_output_delay {*}$outside -max 2.0 $packets
+set_output_delay {*}$outside -min -0.2 $packets
 
 # scan ports outside shift: 1.0 ns at the board plus the top's share
 set_input_delay {*}$outside -max 2.0 [get_ports scan_in*]

@@ -23,7 +23,7 @@ source /opt/signoff/sdc.tcl
 
 # Budgets as in the functional mode, against the registers' mean clock
 # arrival. The tester owns scan_in and scan_out at the top with 10 ns each
-# side, and the top adds its 1.0 ns in and 1.2 ns out.
+# side, and the top adds its share of 1.0 ns in and 1.2 ns out.
 set outside [at_mean_arrival clk]
 
 # scan chains
@@ -47,9 +47,13 @@ set_output_delay {*}$outside -max 5.5 $decisions
 set_output_delay {*}$outside -min -0.2 $decisions
 
 set control [get_ports {sym_enable drain_req bist_mode bist_elem* bist_go ts_tready}]
-set_input_delay {*}$outside -max 1.0 $control
+set_input_delay {*}$outside -max 1.5 $control
 set_input_delay {*}$outside -min -0.2 $control
 
-set status [get_ports {ts_tvalid ts_tdata* ts_tlast ts_tid* ts_tuser out_idle chan_locked* cw_* bist_done bist_fail*}]
-set_output_delay {*}$outside -max 1.2 $status
+set status [get_ports {out_idle chan_locked* cw_* bist_done bist_fail*}]
+set_output_delay {*}$outside -max 1.4 $status
 set_output_delay {*}$outside -min -0.2 $status
+
+set packets [get_ports {ts_tvalid ts_tdata* ts_tlast ts_tid* ts_tuser}]
+set_output_delay {*}$outside -max 2.0 $packets
+set_output_delay {*}$outside -min -0.2 $packets

@@ -585,6 +585,66 @@ window, stay under the maximum, and keep the fill shapes' width and spacing
 rules. On the partition of run 010 the kit's density deck passed every rule
 except TM2.c.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry groups of spare cells, so that a late change to the
+function (typically a few gates and a flop) can be made in the metal layers
+alone. A change may rewire Metal2 to Metal5 and Via1 to Via4. The base layers
+(wells, implants, Activ, GatPoly and Cont), Metal1 with the cells' rails and
+pins, and the TopMetal1 grid stay as they are. The next functional change of
+the block is to be made this way, on the layout of release 1.2.
+
+======================  ======================  =====================  ================
+cell                    kind                    per partition group    per strip group
+======================  ======================  =====================  ================
+``sg13g2_sdfrbpq_1``    scan flop with reset    2                      1
+``sg13g2_mux2_1``       2:1 multiplexer         1
+``sg13g2_nand2_1``      NAND2                   2                      1
+``sg13g2_nor2_1``       NOR2                    2                      1
+``sg13g2_xor2_1``       XOR2                    2
+``sg13g2_a21oi_1``      AND-OR-invert           1
+``sg13g2_inv_1``        inverter                2                      1
+``sg13g2_buf_4``        buffer                  1
+``sg13g2_tielo``        tie cell                4                      2
+area                                            266.7 um2              98.0 um2
+======================  ======================  =====================  ================
+
+The partition's mix follows the changes that its units are most likely to
+need. The trellis engines and the RS decoder are XOR arithmetic, so a group
+has two XOR2. Control fixes (an extra state bit, an enable or a qualifier)
+need flops with reset, NAND, NOR and AND-OR-invert terms, a multiplexer for a
+select or a hold, and inverters for polarity. The buffer drives a net that a
+change lengthens. The strip is small, and 2% of its cell area allows about
+1,150 um2, so its groups hold one flop and one gate of each basic kind.
+
+The groups are placed on a grid and fixed before the logic is placed
+(``flow/lib/spares.tcl``), so that the logic flows round them. In the
+partition the grid pitch is 230 um over the rows, and each grid point takes
+the nearest free place within half a pitch. A group is added wherever a row
+site is still more than 144 um from a group, which keeps every standard cell
+within 150 um of one (the 6 um allow for sampling the rows every 10 um). The
+strip gets one row of groups along its middle at a pitch of 270 um. The
+partition's groups are powered from VDD_SW and the strip's from VDD, like
+the cells around them. A partition group is two rows of 42.2 by 7.6 um and a
+strip group one row of 25.9 um.
+
+Every input of a spare is tied low by a tie cell of its own group, at most
+eight inputs to a tie cell as for any other driver. A spare flop therefore
+sits in reset with its clock low, and stays out of the scan chains, since it
+would only lengthen them and add shift paths. A change that uses it connects
+its clock to the nearest leaf of the register tree and its reset to the
+nearest leaf of the reset tree, and stitches it into the nearest chain
+between two neighbours. Spare outputs are left open. The spares and their
+tie nets are marked dont_touch, so that no later stage removes, moves or
+resizes them.
+
+The spares are 1 to 2% of each level's standard-cell area and count in
+utilization. ``make spares-check`` lists the groups by kind and place, gives
+the nearest spare of each kind for a point of the layout, and fails when a
+group is incomplete, a spare input is not tied within its group, or a
+standard cell lies more than 150 um from every group.
+
 Outline from the first full pass
 --------------------------------
 
@@ -631,19 +691,39 @@ control         south   ``s_axil_*``    7.8 ns     aclk, in and out, func and st
 
 The partition's budgets count from the mean clock arrival at its own
 registers, as the top's count from the strip's, and the top brings the two
-means together. The top takes at most 1.0 ns into ``u_core`` and 1.2 ns out
-of it through the clamps, which gives the partition these budgets:
+means together. Each boundary path is split at the partition's pin, and the
+partition's maximum is the outside budget, if any, plus the top's share of
+the interface.
 
-=================================================  =============  =========
-partition ports                                    maximum        minimum
-=================================================  =============  =========
-``sym_*`` in (4.0 ns outside, 1.0 ns top)          5.0 ns in      -0.2 ns
-``dec_*`` out (4.3 ns outside, 1.2 ns top)         5.5 ns out     -0.2 ns
-control from strip registers, ``rst_n`` included   1.0 ns in      -0.2 ns
-status to strip registers                          1.2 ns out     -0.2 ns
-``scan_*`` outside shift                           2.0 / 2.2 ns   -0.2 ns
-``scan_*`` in shift (10 ns at the tester)          11.0 / 11.2    -0.2 ns
-=================================================  =============  =========
+The shares come from release 1.1's flat timing, run 019, at the slow corner.
+There the top's use of an input is its arrival at the first cell inside the
+partition, and of an output the time from the pin to the strip register's
+setup, both counted from the partition's mean. Each share covers the worst
+use of its interface by at least 0.4 ns, rounded up to 0.1 ns. The two means
+may stand up to 0.1 ns apart either way, which can move a use by 0.2 ns, and
+the other 0.2 ns is kept for changes to the top's placement and routing.
+Where a share of 1.0 ns in or 1.2 ns out already covers that, it stays. The
+table gives the share and the worst use in ns, and the partition's margin,
+which is the slack left on its side of the worst path in the same run.
+
+=================================================  =========  =======  =============  =========  ================
+partition ports                                    top share  top use  maximum        minimum    partition margin
+=================================================  =========  =======  =============  =========  ================
+``sym_*`` in (4.0 ns outside)                      1.0        0.578    5.0 ns in      -0.2 ns    1.124
+``dec_*`` out (4.3 ns outside)                     1.2        0.510    5.5 ns out     -0.2 ns    1.412
+``ts_*`` out to ``u_axis_out``                     2.0        1.533    2.0 ns out     -0.2 ns    4.685
+control from strip registers, ``rst_n`` included   1.5        1.088    1.5 ns in      -0.2 ns    2.742
+status to strip registers                          1.4        0.922    1.4 ns out     -0.2 ns    5.104
+``scan_*`` outside shift (1.0 ns outside)          1.0 / 1.2  0.323 /  2.0 / 2.2 ns   -0.2 ns    4.086 / 4.532
+                                                              0.308
+``scan_*`` in shift (10 ns at the tester)          1.0 / 1.2           11.0 / 11.2    -0.2 ns
+=================================================  =========  =======  =============  =========  ================
+
+The packet outputs need the largest share, because the top's side runs on
+through the take logic and beat multiplexer of ``u_axis_out`` before its
+registers. The control inputs include ``ts_tready``, which uses 0.542 ns,
+and ``rst_n`` sets their share. The flat timing runs in the functional mode
+only, so scan shift has no figures of its own.
 
 The minimum follows from the top's clock plan. A strip port register may lead
 the strip's mean by 0.2 ns and the partition's mean may trail the strip's by
@@ -653,7 +733,9 @@ the partition's mean. On the way out a clamp adds only 0.045 ns at the fast
 corner, and the strip's scan flops, whose hold time is about -0.09 ns, carry
 the rest. The top's own minimum of 0 ns at ``sym_*`` and ``dec_*`` leaves
 more margin than this. The flat timing check holds the strip's port
-registers to 0.2 ns of its mean.
+registers to 0.2 ns of its mean. In run 019 every pin kept time on both
+sides of its minimum at the fast corner, at least 0.199 ns on the top's side
+and 0.046 ns on the partition's.
 
 Clock balance
 -------------
@@ -692,14 +774,30 @@ insertion at the slow corner falls from 2.85 ns to 1.94 ns.
 Nets over the fanout limit of 8 are built as buffer trees before the resizer
 repairs the placement: the loads are grouped by location in eights, with a
 buffer at each group's centre, and the buffers are grouped again until the
-driver sees eight loads at most. The reset and the scan enable are
-distributed this way too.
+driver sees eight loads at most.
+
+Control nets are built the same way first, and then kept as built. A net is
+a control net when most of its loads are asynchronous reset, set or scan
+enable pins, which makes the partition's ``rst_n``, ``scan_en`` and
+``test_mode`` and the strip's resets behind their synchronizers control
+nets. Their groups may reach 80 um at the leaves, then 250, 600 and 1,500 um,
+and each buffer is sized up from ``sg13g2_buf_2`` until the slew at its loads
+is under 0.3 ns at the slow corner. The nets and buffers are then marked
+dont_touch, so that neither the resizer's repeaters nor hold repair lengthen
+them. Each must stay within eight buffers from its driver to any load, with
+no delay cell and at most 0.5 ns of slew at the slow corner (``make
+control-nets``), and the reset's recovery and removal slack must be positive
+at every corner.
 
 Test
 ====
 
 Full scan with chains inside one level and so inside one domain: 8 chains in
 ``fec_core`` and one per clock in ``fec_top``. No chain ends on a synchronizer's
-first stage. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate``
+first stage. The chains are stitched by location after the first global
+placement. Once the partition's clock tree is built, the flops between the
+ends of a chain and its synchronizer stages are taken again leaf net by leaf
+net, each leaf where the chain first reached it, since a shift between two
+leaves is a hold path across the tree's skew. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper with ``test_mode`` on the test enable. Scan, memory BIST and the standby
 power cycle are simulated on the final netlists of both levels.

@@ -323,6 +323,9 @@ note "$rows boundary paths, $over_budget with one side over its budget"
 if {!$rows} {
   fail "no path crosses the partition boundary"
 }
+if {$over_budget} {
+  fail "$over_budget boundary paths use more than their side of the budget"
+}
 
 # The decision loop: in at sym_*, through sym_in, the engines and dec_out,
 # and out at dec_*, each stage with its worst path

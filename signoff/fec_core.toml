@@ -26,15 +26,23 @@ name = "shift"
 sdc = ["constraints/fec_core.shift.sdc"]
 
 # Port budgets against the mean clock arrival at the partition's registers,
-# derived from the top's (specification, Port budgets): the top takes 1.0 ns
-# into the partition and 1.2 ns out of it, and brings the partition's mean
-# within 0.1 ns of the strip's. The symbol ports are named one by one,
-# because sym_enable is a control bit from the strip.
+# each the outside budget, if any, plus the top's share of the interface.
+# The "*" entry holds control from the strip and status to it. The symbol
+# ports are named one by one, because sym_enable is a control bit from the
+# strip.
 [[timing.port]]
 name = "*"
 against = "mean"
-input_ns = [-0.2, 1.0]
-output_ns = [-0.2, 1.2]
+input_ns = [-0.2, 1.5]
+output_ns = [-0.2, 1.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ts_*"
+against = "mean"
+input_ns = [-0.2, 1.5]
+output_ns = [-0.2, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -1,8 +1,8 @@
 # fec_top before the first global placement: the cells at the partition's pins
 #
-# The partition's budgets leave the strip 1.0 ns from a register to a
-# partition input and 1.2 ns from a partition output through its clamp to the
-# capturing register. Left to the placer, clamps and launching registers sat
+# The partition's budgets leave the strip 1.0 to 1.5 ns from a register to a
+# partition input and 1.2 to 2.0 ns from a partition output through its clamp
+# to the capturing register. Left to the placer, clamps and launching registers sat
 # up to a millimetre from their pins. Each clamp now goes under the pin that
 # it clamps, with the gates and the register after it where each drives only
 # the next, and each cell that drives a partition input goes under that pin.
