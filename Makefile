@@ -165,7 +165,8 @@ flat-timing-bad: flat-inputs
 	@$(call flat_sta,slow,$(FLAT_DIR)/bad/boundary_delay.rpt,$(FLAT_BAD)/boundary_delay.tcl) > $(FLAT_DIR)/bad/boundary_delay.log 2>&1; \
 	status=$$?; grep "FLAT TIMING" $(FLAT_DIR)/bad/boundary_delay.log; \
 	if [ $$status -eq 0 ]; then echo "flat_timing.tcl passed a boundary buffer forced slow"; exit 1; fi; \
-	grep -q "worst slack .* is below the limit" $(FLAT_DIR)/bad/boundary_delay.log || { echo "not caught: slow boundary buffer"; exit 1; }
+	grep -q "worst slack .* is below the limit" $(FLAT_DIR)/bad/boundary_delay.log || { echo "not caught: slow boundary buffer"; exit 1; }; \
+	grep -q "boundary paths use more than their side of the budget" $(FLAT_DIR)/bad/boundary_delay.log || { echo "not caught: boundary budget"; exit 1; }
 	@rm -rf $(FLAT_DIR)/bad/missing_spef && mkdir -p $(FLAT_DIR)/bad/missing_spef
 	@for file in fec_top.v fec_core.v fec_top_slow.spef; do ln -s $(CURDIR)/$(FLAT_DIR)/$$file $(FLAT_DIR)/bad/missing_spef/; done
 	@$(call flat_sta,slow,$(FLAT_DIR)/bad/missing_spef.rpt,,$(FLAT_DIR)/bad/missing_spef) > $(FLAT_DIR)/bad/missing_spef.log 2>&1; \
@@ -235,12 +236,12 @@ check-floorplan-bad:
 	done; echo "check_floorplan.py failed the bad case on every planted fault"
 
 # CI: the partition through placement (the halos are legal only once the
-# cells are on rows), its floorplan checks, and early sign-off on the placed
-# partition and on the top's netlist
+# cells are on rows), its floorplan and spare checks, and early sign-off on
+# the placed partition and on the top's netlist
 ci-flow:
 	$(MAKE) --no-print-directory -j1 core-synth top-netlist
 	$(MAKE) --no-print-directory -j1 core-floorplan core-place
-	$(MAKE) --no-print-directory -j1 check-floorplan check-floorplan-bad early
+	$(MAKE) --no-print-directory -j1 check-floorplan check-floorplan-bad spares-bad early
 
 early:
 	signoff run signoff/fec_core.toml --early $(call results,fec_core)/3_place.odb
@@ -276,8 +277,9 @@ clean-top:
 	rm -rf $(BUILD)/fec_top
 
 # Sign-off of both levels from a clean checkout. The partition's sign-off
-# runs beside the top's build, and the gate-level simulations and the strict
-# antenna deck (mk/antenna.mk) beside the top's sign-off. Every step runs
+# runs beside the top's build and the partition's density run, and the
+# gate-level simulations, the strict antenna deck (mk/antenna.mk) and the
+# top's density run beside the top's sign-off. Every step runs
 # even when an earlier one fails, each with its log and its time in
 # build/steps, and the target fails if any did.
 STEPS := build/steps
@@ -289,11 +291,15 @@ signoff:
 	rm -rf $(STEPS) && mkdir -p $(STEPS) && git rev-parse HEAD > $(STEPS)/commit.txt
 	$(call step,core-build NUM_CORES=8)
 	( $(call step,signoff-core SIGNOFF_CORES=8 SIGNOFF_RECORD=--record) ) & \
-	( $(call step,top-build NUM_CORES=4); $(call step,check-power-sources); $(call step,check-floorplan-final) ); wait
+	( $(call step,top-build NUM_CORES=4); $(call step,check-power-sources); $(call step,check-floorplan-final); \
+		$(call step,spares-check); $(call step,density-core) ); wait
 	( $(call step,signoff-top SIGNOFF_CORES=8 SIGNOFF_RECORD=--record) ) & \
 	( $(call step,gate-scan); $(call step,gate-standby); $(call step,gate-bist); $(call step,xreset); \
-		$(call step,antenna-strict) ); wait
+		$(call step,antenna-strict) ) & \
+	( $(call step,density-top) ); wait
 	$(call step,signoff-flat NUM_CORES=8)
+	$(call step,control-nets)
+	$(call step,delay-cells)
 	$(call step,ir-sum)
 	$(call step,views)
 	$(call step,views-check)
