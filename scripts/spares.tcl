@@ -537,7 +537,10 @@ proc supplies {inst} {
   list [lsort -unique $power] [lsort -unique $ground]
 }
 
+# Cells that the flow added since the last global connection have no supply
+# yet, so only connected cells are compared with
 foreach inst $ordinary {
+  if {[string match *(none)* [supplies $inst]]} continue
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   set cell "[bucket_of [expr {($x0 + $x1) / 2.0}] $origin_x],[bucket_of [expr {($y0 + $y1) / 2.0}] $origin_y]"
   if {![info exists neighbours($cell)] || [llength $neighbours($cell)] < 4} {
@@ -548,7 +551,7 @@ set fallback {}
 foreach inst [$block getInsts] {
   if {[llength $fallback] >= 50} break
   set master_name [[$inst getMaster] getName]
-  if {$logic($master_name) && ![string match spare_* [$inst getName]]} {
+  if {$logic($master_name) && ![string match spare_* [$inst getName]] && ![string match *(none)* [supplies $inst]]} {
     lappend fallback $inst
   }
 }
@@ -598,7 +601,10 @@ item [expr {![llength $supply_faults]}] "supply nets" \
 # Coverage of placed cells
 set worst ""
 set beyond 0
+# Cells that the flow added since the last global connection have no supply
+# yet, so only connected cells are compared with
 foreach inst $ordinary {
+  if {[string match *(none)* [supplies $inst]]} continue
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2.0}]
   set y [expr {($y0 + $y1) / 2.0}]
