@@ -360,7 +360,7 @@ dict for {name record} $delay_cells {
 proc clock_nets {pin_name} {
   set inst_name [regsub {/[^/]+$} $pin_name {}]
   set inst [$::block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { set inst [$::block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]] }
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} { return {} }
   set nets {}
   set net [[$inst findITerm CLK] getNet]

@@ -7,6 +7,7 @@
 # order, so a first stage is always followed by its own second stage.
 
 set ::scan_band 60.0
+set ::scan_branch_levels 2
 set ::synchronizer_modules {sync_2ff reset_sync}
 
 proc scan_flops {} {
@@ -231,11 +232,12 @@ proc stitch_scan_chains {plan} {
 }
 
 # Once the clock tree is built, the flops between two fixed points of a
-# chain are taken leaf net by leaf net, each leaf where the chain first
-# reached it. A shift from one leaf to the next is a hold path across the
-# tree's skew, and in release 1.1 such paths took 627 of the partition's
-# 1,079 delay cells. The ends of a chain and the synchronizer stages stay
-# where they are.
+# chain are taken leaf net by leaf net, with the leaves in the tree's own
+# order, so that a shift from one leaf to the next crosses as little of the
+# tree as it can. Such shifts are hold paths across the tree's skew: in
+# release 1.1 they took 627 of the partition's 1,079 delay cells, and most of
+# those joined flops whose clock paths parted at the root. The ends of a
+# chain and the synchronizer stages stay where they are.
 proc reorder_scan_chains {chains} {
   set block [ord::get_db_block]
   set anchors [dict create]
@@ -244,6 +246,8 @@ proc reorder_scan_chains {chains} {
   }
   set hops_before 0
   set hops_after 0
+  set length_before 0.0
+  set length_after 0.0
   for {set bit 0} {$bit < $chains} {incr bit} {
     set chain {}
     set net [port_net "scan_in\[$bit\]"]
@@ -280,6 +284,8 @@ proc reorder_scan_chains {chains} {
       if {$previous_leaf ne "" && [dict get $leaf [$inst getName]] ne $previous_leaf} { incr hops_before }
       set previous_leaf [dict get $leaf [$inst getName]]
     }
+    set length_before [expr {$length_before + [chain_length $chain]}]
+    set length_after [expr {$length_after + [chain_length $order]}]
     set previous_leaf ""
     foreach inst $order {
       set scan_input [$inst findITerm SCD]
@@ -294,7 +300,21 @@ proc reorder_scan_chains {chains} {
       set previous_leaf [dict get $leaf [$inst getName]]
     }
   }
-  puts "scan chains by leaf: $hops_before shifts between leaf nets before, $hops_after after"
+  puts [format "scan chains by leaf: %d shifts between leaf nets before, %d after; %.0f um from flop to flop before, %.0f after" \
+    $hops_before $hops_after $length_before $length_after]
+}
+
+proc chain_length {insts} {
+  set length 0
+  set previous ""
+  foreach inst $insts {
+    set point [inst_center $inst]
+    if {$previous ne ""} {
+      set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    }
+    set previous $point
+  }
+  return [ord::dbu_to_microns $length]
 }
 
 # The scan flop whose SCD this net reaches, directly or through buffers
@@ -337,5 +357,41 @@ proc group_by_leaf {insts leaf} {
   foreach inst $insts {
     dict lappend groups [dict get $leaf [$inst getName]] $inst
   }
-  return [concat {*}[dict values $groups]]
+  set branches [dict create]
+  foreach net [dict keys $groups] {
+    set path [split [tree_path $net] |]
+    set branch [join [lrange $path 0 end-$::scan_branch_levels] |]
+    if {![dict exists $branches $branch]} { dict set branches $branch [dict size $branches] }
+  }
+  set keyed [lmap net [dict keys $groups] {
+    set path [split [tree_path $net] |]
+    list [dict get $branches [join [lrange $path 0 end-$::scan_branch_levels] |]] [tree_path $net] $net
+  }]
+  set order [lsort -index 0 -integer [lsort -index 1 $keyed]]
+  return [concat {*}[lmap entry $order { dict get $groups [lindex $entry 2] }]]
+}
+
+# A leaf net's nets up to the clock port, root first, through buffers,
+# inverters and clock gates
+proc tree_path {name} {
+  if {[info exists ::tree_paths($name)]} { return $::tree_paths($name) }
+  set path {}
+  set net [[ord::get_db_block] findNet $name]
+  while {$net ne "NULL" && [llength $path] < 64} {
+    set path [linsert $path 0 [$net getName]]
+    if {[llength [$net getBTerms]]} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set input "NULL"
+    foreach pin {A CLK} {
+      if {[$driver findITerm $pin] ne "NULL"} { set input [$driver findITerm $pin] }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  set ::tree_paths($name) [join $path |]
+  return $::tree_paths($name)
 }
