@@ -626,8 +626,10 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 
 def check_chains(result, level, design):
     components = design["components"]
-    scan_flops = {name for name, c in components.items() if re.match(r"sg13g2_sdf", c["master"])}
-    result.check(bool(scan_flops), "scan flops", f"{len(scan_flops)}")
+    # spare flops stay out of the chains (specification, Spare cells and metal-only changes)
+    spares = {name for name, c in components.items() if name.startswith("spare_") and re.match(r"sg13g2_sdf", c["master"])}
+    scan_flops = {name for name, c in components.items() if re.match(r"sg13g2_sdf", c["master"])} - spares
+    result.check(bool(scan_flops), "scan flops", f"{len(scan_flops)}, spares aside ({len(spares)})")
     pin_net = {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
