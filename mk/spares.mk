@@ -65,3 +65,13 @@ spares-bad:
 	status=$$?; grep '^SPARES' $(SPARES_BAD_DIR)/missing.log | sed 's/^/missing: /'; \
 	if [ $$status -ne 2 ]; then echo "spares-bad: exit $$status on a missing database, expected 2"; exit 1; fi
 	@echo "spares-bad: the check failed every planted case for its own reason"
+
+# Placement of both final levels with the spare groups highlighted, for the
+# release record
+.PHONY: spares-pictures
+spares-pictures:
+	@mkdir -p $(SPARES_DIR)
+	SPARES_ODB=$(SPARES_CORE_ODB) SPARES_PICTURE=$(SPARES_DIR)/fec_core.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/spares_picture.tcl > $(SPARES_DIR)/fec_core_picture.log 2>&1
+	SPARES_ODB=$(SPARES_TOP_ODB) SPARES_PICTURE=$(SPARES_DIR)/fec_top.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/spares_picture.tcl > $(SPARES_DIR)/fec_top_picture.log 2>&1
