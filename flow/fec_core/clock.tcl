@@ -274,8 +274,10 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 report_clock_skew >> $::env(REPORTS_DIR)/4_clock_latency.rpt
 
-# chains by leaf net before hold repair
+# chains by leaf net before hold repair, and the estimate again for the
+# rewired scan inputs (the resizer stops on stale parasitics)
 reorder_scan_chains 8
+estimate_parasitics -placement
 
 # setup and hold repair against the tree
 repair_timing_helper
