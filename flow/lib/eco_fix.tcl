@@ -1216,6 +1216,8 @@ proc eco_fix::main {} {
   # A buffer whose net misses a slew limit is sized up to sg13g2_buf_8 in
   # place before the resizer adds any buffer, since a buffer that it adds is
   # judged on estimated wires until the reroute
+  # the control trees stay as built through the repairs
+  say "control nets held: [control_nets_dont_touch 1]"
   set upsized {}
   foreach record [dict get $found max_slew] {
     set iterm [db_iterm [lindex $record 3]]
@@ -1223,7 +1225,7 @@ proc eco_fix::main {} {
     set driver [driver_iterm [$iterm getNet]]
     if {$driver eq ""} continue
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} || [$inst isDoNotTouch]} continue
     if {[lsearch -exact $upsized [$inst getName]] >= 0} continue
     $inst swapMaster [master sg13g2_buf_8]
     lappend upsized [$inst getName]
@@ -1241,7 +1243,7 @@ proc eco_fix::main {} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $::eco_antenna_cell} continue
       foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
         lappend parked [list $iterm [$iterm getNet]]
         $iterm disconnect
       }
@@ -1265,6 +1267,7 @@ proc eco_fix::main {} {
   }
   report_worst_slack -max
   report_worst_slack -min
+  control_nets_dont_touch 0
 
   # The macro input diodes go in after the repairs, where the resizer does
   # not count them as fanout loads

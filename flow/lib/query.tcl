@@ -93,3 +93,33 @@ proc is_flop {master} {
 proc master_area {master} {
   return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
 }
+
+# The control trees' nets (flow/lib/control_trees.tcl), with their roots and
+# the port nets ahead of the roots' buffers: dont_touch while the resizer
+# repairs, free while antenna diodes go in, since odb refuses any connection
+# to a dont_touch net
+proc control_nets_dont_touch {flag} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match control_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set input [$driver findITerm A]
+      if {[string match control_* [$driver getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+      if {[llength [[$input getNet] getBTerms]]} {
+        dict set nets [[$input getNet] getName] [$input getNet]
+      }
+    }
+  }
+  dict for {name net} $nets {
+    $net setDoNotTouch $flag
+  }
+  return [dict size $nets]
+}
