@@ -5,10 +5,11 @@
 # the partition's reset port), scan_en and test_mode. Each gets a tree of at
 # most eight loads a buffer, grouped by location level by level, with the
 # groups' reach growing from the leaves to the root, and its buffers sized
-# for their load at the slow corner. Nets and buffers are marked dont_touch
+# for their load at the slow corner. The nets are marked dont_touch
 # afterwards, so that neither the resizer's repeaters nor hold repair string
 # chains along them (release 1.1 had 13 buffers in series below scan_en and
-# a delay cell ahead of the reset).
+# a delay cell ahead of the reset). The buffers stay free: global_connect
+# skips a dont_touch instance, which would leave its supply pins open.
 
 source $::env(FLOW_LIB)/clock_arrival.tcl
 source $::env(FLOW_LIB)/clock_edit.tcl
@@ -69,12 +70,17 @@ foreach net $nets {
 }
 
 # Sizes for the load, the root's buffer too: up one size while the slew at
-# any load is over the target
+# any load is over the target. The port's input buffer comes as
+# sg13g2_buf_1, which drove scan_en's top level with 0.53 pF and 3.3 ns of
+# slew once routed, and the reset's sg13g2_buf_2 drove 0.68 pF, so a root
+# buffer starts at sg13g2_buf_8.
 foreach net $nets {
   set driver [driver_iterm $net]
-  if {$driver ne "" && [[[$driver getInst] getMaster] getName] in $::control_sizes} {
-    lappend buffers [$driver getInst]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  if {[lsearch -exact $::control_sizes [[[$driver getInst] getMaster] getName]] < 2} {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $::control_sizes 2]]
   }
+  lappend buffers [$driver getInst]
 }
 estimate_parasitics -placement
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -96,9 +102,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
-foreach buffer $buffers {
-  $buffer setDoNotTouch 1
-}
 foreach net $nets {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
