@@ -963,7 +963,9 @@ def layout_chains(netlists, chains, failures):
         traced.append((chain, parity))
         if broken:
             failures.append(f"{netlists.level} chain {bit} broken in the netlist: {broken}")
-    scan = {index for index, cell in enumerate(design.cells) if cell.master.startswith("sg13g2_sdf")}
+    # spare flops stay out of the chains (specification, Spare cells and metal-only changes)
+    scan = {index for index, cell in enumerate(design.cells)
+            if cell.master.startswith("sg13g2_sdf") and not cell.path.split("/")[-1].startswith("spare_")}
     plain = [cell.path for cell in design.cells if re.match(r"sg13g2_df", cell.master)]
     stitched = set().union(*[set(chain) for chain, _ in traced])
     if scan - stitched:
