@@ -471,8 +471,10 @@ Scan test
 The block has full scan with ten chains, each inside one level and so inside
 one supply domain, and each on one clock. No chain ends on a synchronizer's
 first stage. The chains were stitched by location on the placed flops
-(``flow/lib/scan.tcl``), and the lengths below are those of the final
-netlists in run 013, where the gate-level shift through every chain passed.
+(``flow/lib/scan.tcl``), and in the partition regrouped by clock leaf once
+the tree was built. The lengths below are those of the final netlists in run
+013 and are unchanged since; the gate-level shift through every chain passed
+in each release run. The spare flops are on no chain.
 
 ================  ==================  ========  ======
 chain (bit)       domain              clock     flops
@@ -495,6 +497,21 @@ the clamps transparent and the partition's clock running, so shifting never
 switches the supply or resets a chain. Clock gates are ``sg13g2_slgcp_1``
 with ``test_mode`` on their test enable. In the gate-level shift of run 013
 the 348 reset nets and ``pwr_switch_en`` stayed steady.
+
+Spare cells
+===========
+
+Both levels carry spare cells for metal-only changes (specification, Spare
+cells and metal-only changes): 53 groups in the partition, each with two
+scan flops with reset, a 2:1 multiplexer, two NAND2, two NOR2, two XOR2, an
+AND-OR-invert, two inverters and a buffer, and 11 groups along the strip's
+middle row, each with one scan flop, a NAND2, a NOR2 and an inverter. Every
+standard cell lies within 150 um of a group. All spare inputs are tied low by
+tie cells of their own group, so the flops sit in reset with their clocks
+low. A change may rewire Metal2 to Metal5 and Via1 to Via4 and must leave the
+base layers, Metal1 and the TopMetal1 grid alone. ``make spares-list
+SPARES_LEVEL=fec_core SPARES_POINT="x y"`` gives the nearest spare of each
+kind to a point, in the level's own coordinates.
 
 Memory BIST
 ===========
@@ -593,13 +610,12 @@ Metal5      48.2%     46.8% to 49.1%
 TopMetal1   42.8%     grid only, no fill
 ==========  ========  ======================
 
-The kit's density rules are judged on the chip, not on this block. Their
-global TopMetal2 density (TM2.c, 25% of the die) can only be met by the
-chip's grid and fill, and sign-off runs the density rules as one set, so run
-013 ran them on neither level. On the partition of run 010 the kit's density
-deck passed every rule except TM2.c. The chip must therefore fill TopMetal2
-over the block as it does elsewhere, and should add no fill on Activ and
-Metal1 to Metal5 inside the block's outline.
+The kit's density rules run on each level's final GDS in a sign-off run of
+their own. In run 022 every rule passed at both levels except TM2.c, the
+global TopMetal2 density of 25%, which only the chip's grid and fill can
+meet. The chip must therefore fill TopMetal2 over the block as it does
+elsewhere, and should add no fill on Activ and Metal1 to Metal5 inside the
+block's outline.
 
 Hand-off views
 ==============

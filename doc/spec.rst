@@ -576,14 +576,15 @@ or 45% on Activ. The SRAMs keep fill off the layers that they use, and the
 partition keeps the top's fill off every layer because it carries its own.
 TopMetal2 belongs to the chip and gets no fill at either level.
 
-The kit's density rules are judged on the chip, not on this block. Their
-global TopMetal2 density (TM2.c, 25% of the die) can only be met by the chip's
-grid and fill, and sign-off runs the density rules as one set. The fill step
-therefore checks its own result (``scripts/fill_gds.py check``): every filled
-layer must reach the kit's global minimum and its minimum in every 800 um
-window, stay under the maximum, and keep the fill shapes' width and spacing
-rules. On the partition of run 010 the kit's density deck passed every rule
-except TM2.c.
+The kit's density rules run on each level's final GDS in a sign-off
+configuration of their own (``signoff/fec_core_density.toml`` and
+``signoff/fec_top_density.toml``), and every rule on a layer that the block
+owns must pass. The global TopMetal2 density (TM2.c, 25% of the die) can only
+be met by the chip's grid and fill, so that rule stands as a pending row of
+those runs and is left to the chip. The fill step also checks its own result
+(``scripts/fill_gds.py check``): every filled layer must reach the kit's
+global minimum and its minimum in every 800 um window, stay under the
+maximum, and keep the fill shapes' width and spacing rules.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -55,4 +55,11 @@ run    what                                  stage         setup WNS    setup TN
        every step passed; make release                     sign-off                  sign-off                   levels,     figures equal to run 019's
        PASS at both levels                                 partition                 partition                  extra
                                                                                                                 rules
+021    spares, control trees and scan        placed        not read     not read     see record     0           not run     53 + 11 spare groups; two
+       order at placement; two make          partition;                                                                     make signoff runs stopped
+       signoff runs stopped early            routed                                                                         (EST-0104, ODB-0373)
+022    make signoff at 60f657f; both         GDS           +0.710 ns    0            +0.070 ns      0           0, both     release 1.2 layouts; 345
+       levels PASS; gate-scan, flat          sign-off                                sign-off                   levels,     delay cells (1,079); 52.7%
+       and control-net steps failed          partition                               partition                  extra       over both levels
+                                                                                                                rules
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
