@@ -178,8 +178,12 @@ difference to sign-off's extraction of the routed layout.
 Release bars
 ============
 
-``make release`` in the clone at 6316b6e: see the README's section
-"Release 1.2" for its verdicts.
+``make release`` in the clone at 6316b6e, 04:09 to about 04:32, both levels
+side by side: ``SIGNOFF PASS fec_core: 28 passed`` and ``SIGNOFF PASS
+fec_top: 30 passed``, the ``record`` check matching 17 of 17 figures at each
+level with ``runs/signoff.csv``. As before, the release's DRC of the
+partition leaves out the kit's extra rules, which ran in its sign-off
+above.
 
 Open
 ====
