@@ -195,5 +195,6 @@ Open
   register-interface inputs; the top's clock-stage hold margin has no
   allowance for what routing takes back, as the partition's ECO now has.
 - Run 023, the clean ``make signoff`` of 591ba85 (this flow with the
-  gate-scan fix), was started at 04:01 and had not ended when this record
-  was written.
+  gate-scan fix), was started at 04:01 and stopped unfinished in its
+  partition build; its flow is this run's, so ``signoff-flat`` and
+  ``control-nets`` would fail in it as here.

@@ -62,4 +62,6 @@ run    what                                  stage         setup WNS    setup TN
        levels PASS; gate-scan, flat          sign-off                                sign-off                   levels,     delay cells (1,079); 52.7%
        and control-net steps failed          partition                               partition                  extra       over both levels
                                                                                                                 rules
+023    make signoff at 591ba85 (run          partition     not read     not read     not read       not read    not run     stopped unfinished
+       022's flow, gate-scan fix)            routing
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
