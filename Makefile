@@ -157,8 +157,9 @@ flat-timing: flat-inputs
 	$(PYTHON) scripts/flat_warnings.py $(FLAT_DIR)/fast.log
 
 # The flat timing check must fail on a boundary buffer forced 5 ns slow, on a
-# missing partition SPEF and on a warning of a kind it does not expect, each
-# for its own reason
+# missing partition SPEF, on a warning of a kind it does not expect and on a
+# partition output over the partition's side of its hold budget, each for its
+# own reason
 FLAT_BAD := tests/cases/flat_timing_bad
 flat-timing-bad: flat-inputs
 	@mkdir -p $(FLAT_DIR)/bad
@@ -178,7 +179,12 @@ flat-timing-bad: flat-inputs
 	status=$$?; tail -n 1 $(FLAT_DIR)/bad/stray_warning.check; \
 	if [ $$status -eq 0 ]; then echo "flat_warnings.py passed a warning of an unexpected kind"; exit 1; fi; \
 	grep -q "unexpected warning: .*not found" $(FLAT_DIR)/bad/stray_warning.check || { echo "not caught: stray warning"; exit 1; }
-	@echo "flat timing failed the three bad cases for their planted faults"
+	@$(call flat_sta,fast,$(FLAT_DIR)/bad/fast_output.rpt,$(FLAT_BAD)/fast_output.tcl) > $(FLAT_DIR)/bad/fast_output.log 2>&1; \
+	status=$$?; grep "FLAT TIMING" $(FLAT_DIR)/bad/fast_output.log; \
+	if [ $$status -eq 0 ]; then echo "flat_timing.tcl passed a partition output over its hold-side budget"; exit 1; fi; \
+	awk '$$1 == "ts_tuser" && $$6 < 0 { found = 1 } END { exit !found }' $(FLAT_DIR)/bad/fast_output.rpt || { echo "not caught: ts_tuser hold-side budget"; exit 1; }; \
+	grep -q "boundary paths use more than their side of the budget" $(FLAT_DIR)/bad/fast_output.log || { echo "not caught: hold-side budget"; exit 1; }
+	@echo "flat timing failed the four bad cases for their planted faults"
 
 # The ECO stage on the routed partition, timed with sign-off's extraction of
 # it: targets found by class, fixed, rerouted and checked again on its own

@@ -165,26 +165,27 @@ proc budget_of {budgets direction side port} {
   return $found
 }
 
-# Arrival of clk's rising edge at a pin, the latest over the paths there.
-# An ideal clock arrives at 0 everywhere: the delays that the timer keeps on
-# the network before the tree drive slews only.
-proc clock_arrival {pin} {
+# Arrival of clk's rising edge at a pin: the latest over the paths there
+# (side max) or the earliest (side min). An ideal clock arrives at 0
+# everywhere: the delays that the timer keeps on the network before the tree
+# drive slews only.
+proc clock_arrival {pin {side max}} {
   if {!$::propagated} {
     return 0.0
   }
-  set latest ""
+  set found ""
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
+  set paths [$vertex path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ \S+ \S+ clk \^ \(clock (?:prop|ideal)\)} [$path tag]]} continue
     set time [sta::time_sta_ui [$path arrival]]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+      set found $time
     }
   }
   $paths finish
-  return $latest
+  return $found
 }
 
 proc inside {name} {
@@ -193,12 +194,12 @@ proc inside {name} {
 
 # Mean clk arrival at the partition's registers and at the strip's, SRAMs
 # left out as sign-off leaves them out
-proc mean_arrival {inside_partition} {
+proc mean_arrival {inside_partition {side max}} {
   set arrivals {}
   foreach pin [all_registers -clock_pins -clock clk] {
     set name [get_full_name $pin]
     if {[inside $name] != $inside_partition || [string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} continue
-    set time [clock_arrival $pin]
+    set time [clock_arrival $pin $side]
     if {$time ne ""} {
       lappend arrivals $time
     }
@@ -210,6 +211,14 @@ proc mean_arrival {inside_partition} {
 }
 set partition_mean [mean_arrival 1]
 set strip_mean [mean_arrival 0]
+# The partition's budgets count from its reference register, which the timer
+# takes at its latest arrival in a setup check and at its earliest in a hold
+# check (the partition's own hold report at the fast corner gives
+# exchange_bank[23]'s early delays for the capture of ts_tuser). The split of
+# a hold budget counts from the mean of the earliest arrivals: from the
+# latest, the partition's side lost the spread between them, about 0.09 ns
+# at the fast corner, and the top's side gained it.
+set split_mean [expr {$check eq "max" ? $partition_mean : [mean_arrival 1 min]}]
 
 # Boundary: the worst path through each partition pin, split where it
 # crosses. An input counts from the first cell inside, so that the top's
@@ -259,12 +268,13 @@ set budgets [dict create delays [interp eval $reader {set delays}]]
 set period [interp eval $reader {set period}]
 set uncertainty [dict get [interp eval $reader {set uncertainty}] [expr {$check eq "max" ? "setup" : "hold"}]]
 interp delete $reader
-if {$partition_mean eq ""} {
+if {$partition_mean eq "" || $split_mean eq ""} {
   fail "no clock arrival at the partition's registers"
   set partition_mean 0.0
+  set split_mean 0.0
 }
-note [format "partition's mean register arrival %.3f ns; budgets from %s (period %s ns), against that mean" \
-  $partition_mean [file tail $core_sdc] $period]
+note [format "partition's mean register arrival %.3f ns (%s); budgets from %s (period %s ns), against that mean" \
+  $split_mean [expr {$check eq "max" ? "latest" : "earliest"}] [file tail $core_sdc] $period]
 note "A positive margin is time to spare on that side of the pin. The two margins add up to the path's slack."
 note [format "%-16s %-3s %8s %8s %8s %9s %8s  %s" pin dir budget arrival top partition slack "start -> end"]
 set rows 0
@@ -297,7 +307,7 @@ foreach pin [lsort -dictionary [lmap pin [get_pins u_core/*] { get_full_name $pi
     }
   }
   if {$crossing eq ""} continue
-  set arrival [expr {[get_property $crossing arrival] - $partition_mean}]
+  set arrival [expr {[get_property $crossing arrival] - $split_mean}]
 
   # split time: where the budget puts the handover, from the partition's mean
   if {$direction eq "in"} {

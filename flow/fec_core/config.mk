@@ -30,6 +30,9 @@ export POST_PDN_TCL = $(LEVEL_DIR)/taps.tcl
 # that for the cluster to pack into its region.
 export PLACE_DENSITY = 0.70
 
+# output port registers to their pins before the fanout and control trees
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/resize.tcl
+
 # The routability-driven placer does not converge with the loop cluster
 # region: overflow stayed at 0.25 overall and 0.4 inside the region after
 # 1,400 iterations, where the plain placer finishes in about 430.

@@ -62,6 +62,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -no_insertion_delay
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 
+# Hold repair at the tree and at global routing with 0.08 ns of margin, the
+# 0.05 ns aim and room for routing: the top has no ECO stage on sign-off's
+# extraction, and in run 022 the tree stage left u_regs/ar_word_q[1] at
+# +0.052 ns on placement estimates, which sign-off read as +0.047 ns once
+# routed. The AXI4-Lite inputs carry a minimum input delay of 0 ns.
+export HOLD_SLACK_MARGIN = 0.08
+
 # route: antenna diodes at the partition's edge, whose abstract has no
 # antenna values, ahead of the shared layer adjustments
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/boundary_diodes.tcl

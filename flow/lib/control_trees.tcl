@@ -19,9 +19,17 @@ set ::control_fanout 8
 set ::control_spans {80 250 600 1500 100000}
 set ::control_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::control_slew_target 0.3
+set ::control_reach 1000
 
 proc control_loads {net} {
   lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+# half the perimeter of the box round the pins, in dbu
+proc control_extent {iterms} {
+  set xs [lmap iterm $iterms { lindex [dbu_point $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [dbu_point $iterm] 1 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 proc is_control_net {net} {
@@ -44,11 +52,19 @@ foreach net $nets {
   set loads [control_loads $net]
   set count [llength $loads]
   set level 0
-  while {[llength $loads] > $::control_fanout} {
+  # Levels are added while the driver would see more than eight loads, or
+  # loads spread over more than control_reach um (half the perimeter of
+  # their box): at the top, seven tree buffers spread over 1,540 um were one
+  # level of eight loads, and their far end came to 0.62 ns of slew on the
+  # placement estimate behind a buf_16. A buffer at their centre halves that
+  # wire.
+  while {[llength $loads] > $::control_fanout \
+           || ([llength $loads] > 1 && [control_extent $loads] > [ord::microns_to_dbu $::control_reach])} {
     set span [ord::microns_to_dbu [lindex $::control_spans [expr {min($level, [llength $::control_spans] - 1)}]]]
     set master [[ord::get_db] findMaster [lindex $::control_sizes [expr {min($level, [llength $::control_sizes] - 1)}]]]
+    set groups [groups_by_location $loads $::control_fanout $span]
     set next {}
-    foreach group [groups_by_location $loads $::control_fanout $span] {
+    foreach group $groups {
       set buffer [odb::dbInst_create $block $master control_$index]
       set branch [odb::dbNet_create $block control_net_$index]
       incr index
@@ -67,6 +83,28 @@ foreach net $nets {
     incr level
   }
   puts "control tree: [$net getName], $count loads, $level levels"
+}
+
+# A root that is a logic gate gets a buffer beside it for the tree's top
+# level: at the top, each reset synchronizer's test-mode bypass (a nand2_2)
+# drove seven tree buffers spread over 1,540 um at 1.6 ns of slew once routed
+# (run 022).
+set roots 0
+foreach net $nets {
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::control_sizes 2]] control_root_$roots]
+  set branch [odb::dbNet_create $block control_root_net_$roots]
+  incr roots
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [control_loads $net] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm X] connect $branch
+  [$buffer findITerm A] connect $net
+  lappend buffers $buffer
 }
 
 # Sizes for the load, the root's buffer too: up one size while the slew at
@@ -118,4 +156,4 @@ foreach net $nets {
 foreach buffer $buffers {
   [[$buffer findITerm X] getNet] setDoNotTouch 1
 }
-puts "control trees: [llength $nets] nets, $index buffers"
+puts "control trees: [llength $nets] nets, $index buffers, $roots root buffers beside logic gates"
