@@ -738,6 +738,18 @@ registers to 0.2 ns of its mean. In run 019 every pin kept time on both
 sides of its minimum at the fast corner, at least 0.199 ns on the top's side
 and 0.046 ns on the partition's.
 
+The flat timing check splits a setup budget from the partition's mean latest
+clock arrival and a hold budget from its mean earliest arrival. The timer
+takes the partition's reference register at its latest arrival in a setup
+check and at its earliest in a hold check, so this is where the partition's
+own sign-off puts the handover. Counted from the latest arrival, a hold
+split moves the spread between the two arrivals (about 0.09 ns at the fast
+corner) from the partition's side to the top's. In run 022 that put
+``ts_tdata[0]`` and ``ts_tuser`` 16 and 25 ps under the partition's side.
+Counted from the earliest arrival, the same layouts leave every pin time on
+both sides: at least 0.056 ns on the partition's side (``scan_in[3]``) and
+0.186 ns on the top's (``bist_fail[5]``).
+
 Clock balance
 -------------
 
@@ -781,9 +793,18 @@ Control nets are built the same way first, and then kept as built. A net is
 a control net when most of its loads are asynchronous reset, set or scan
 enable pins, which makes the partition's ``rst_n``, ``scan_en`` and
 ``test_mode`` and the strip's resets behind their synchronizers control
-nets. Their groups may reach 80 um at the leaves, then 250, 600 and 1,500 um,
-and each buffer is sized up from ``sg13g2_buf_2`` until the slew at its loads
-is under 0.3 ns at the slow corner. The nets and buffers are then marked
+nets. A group's box may reach 160 um at the leaves, then 500 and 1,000 um
+(half its perimeter); above the leaves' two levels, groups that no longer
+halve the count take any reach, so that the tree ends. Levels are added
+while the driver would see more than eight loads, or its loads and itself
+spread over more than 1,000 um, so that the top level ends in one buffer at
+the loads' centre. A driver that is a
+logic gate, such as the strip's reset synchronizers' test-mode bypass, gets a
+buffer beside it. Each buffer is sized up from ``sg13g2_buf_2`` until the
+slew at its loads is under 0.3 ns at the slow corner. The partition's output
+port registers go to their pins before the trees are built, so that each
+register's reset and scan-enable leaves are built where it stays. The nets
+and buffers are then marked
 dont_touch, so that neither the resizer's repeaters nor hold repair lengthen
 them. Each must stay within eight buffers from its driver to any load, with
 no delay cell and at most 0.5 ns of slew at the slow corner (``make

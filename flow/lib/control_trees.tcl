@@ -4,7 +4,7 @@
 # reset, set or scan enable pins: the resets behind their synchronizers (or
 # the partition's reset port), scan_en and test_mode. Each gets a tree of at
 # most eight loads a buffer, grouped by location level by level, with the
-# groups' reach growing from the leaves to the root, and its buffers sized
+# groups' boxes growing from the leaves to the root, and its buffers sized
 # for their load at the slow corner. The nets are marked dont_touch
 # afterwards, so that neither the resizer's repeaters nor hold repair string
 # chains along them (release 1.1 had 13 buffers in series below scan_en and
@@ -16,7 +16,7 @@ source $::env(FLOW_LIB)/clock_edit.tcl
 
 set ::control_pins {RESET_B SET_B SCE}
 set ::control_fanout 8
-set ::control_spans {80 250 600 1500 100000}
+set ::control_extents {160 500 1000}
 set ::control_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::control_slew_target 0.3
 set ::control_reach 1000
@@ -30,6 +30,37 @@ proc control_extent {iterms} {
   set xs [lmap iterm $iterms { lindex [dbu_point $iterm] 0 }]
   set ys [lmap iterm $iterms { lindex [dbu_point $iterm] 1 }]
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Groups of at most size pins whose box stays within extent dbu (half its
+# perimeter), seeds taken from the farthest pin inwards as for the data trees
+# (groups_by_location bounds the distance from the seed instead)
+proc control_groups {iterms size extent} {
+  if {![llength $iterms]} { return {} }
+  set centre [centre_of $iterms]
+  set rest [lmap entry [lsort -integer -decreasing -index 1 \
+      [lmap iterm $iterms { list $iterm [manhattan $centre [dbu_point $iterm]] }]] { lindex $entry 0 }]
+  set groups {}
+  while {[llength $rest]} {
+    set seed [dbu_point [lindex $rest 0]]
+    set near [lsort -integer -index 1 [lmap iterm $rest { list $iterm [manhattan $seed [dbu_point $iterm]] }]]
+    set group {}
+    lassign $seed x0 y0
+    set x1 $x0; set y1 $y0
+    foreach entry $near {
+      lassign $entry iterm distance
+      if {[llength $group] == $size} break
+      lassign [dbu_point $iterm] x y
+      set nx0 [expr {min($x0, $x)}]; set nx1 [expr {max($x1, $x)}]
+      set ny0 [expr {min($y0, $y)}]; set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 + $ny1 - $ny0 > $extent} continue
+      set x0 $nx0; set x1 $nx1; set y0 $ny0; set y1 $ny1
+      lappend group $iterm
+    }
+    lappend groups $group
+    set rest [lmap iterm $rest { expr {[lsearch -exact $group $iterm] < 0 ? $iterm : [continue]} }]
+  }
+  return $groups
 }
 
 proc is_control_net {net} {
@@ -53,16 +84,24 @@ foreach net $nets {
   set count [llength $loads]
   set level 0
   # Levels are added while the driver would see more than eight loads, or
-  # loads spread over more than control_reach um (half the perimeter of
-  # their box): at the top, seven tree buffers spread over 1,540 um were one
-  # level of eight loads, and their far end came to 0.62 ns of slew on the
-  # placement estimate behind a buf_16. A buffer at their centre halves that
-  # wire.
+  # its loads and itself spread over more than control_reach um (half the
+  # perimeter of their box): at the top, seven tree buffers spread over
+  # 1,540 um were one level of eight loads, and their far end came to 0.62
+  # ns of slew on the placement estimate behind a buf_16. A group's box may
+  # reach 160 um at the leaves, then 500 and 1,000 um (half its perimeter):
+  # groups that a seed's reach of 1,500 um bounded left a buf_16 of run 022
+  # driving seven buffers over 1,930 um at 0.57 ns once routed. Above the
+  # leaves' two levels, groups that no longer halve the count take any
+  # reach, so that the tree ends.
+  set source [driver_iterm $net]
   while {[llength $loads] > $::control_fanout \
-           || ([llength $loads] > 1 && [control_extent $loads] > [ord::microns_to_dbu $::control_reach])} {
-    set span [ord::microns_to_dbu [lindex $::control_spans [expr {min($level, [llength $::control_spans] - 1)}]]]
+           || ([llength $loads] > 1 && [control_extent [concat $loads $source]] > [ord::microns_to_dbu $::control_reach])} {
     set master [[ord::get_db] findMaster [lindex $::control_sizes [expr {min($level, [llength $::control_sizes] - 1)}]]]
-    set groups [groups_by_location $loads $::control_fanout $span]
+    set extent [ord::microns_to_dbu [lindex $::control_extents [expr {min($level, [llength $::control_extents] - 1)}]]]
+    set groups [control_groups $loads $::control_fanout $extent]
+    if {$level >= 2 && 2 * [llength $groups] > [llength $loads] + 1} {
+      set groups [control_groups $loads $::control_fanout [ord::microns_to_dbu 100000]]
+    }
     set next {}
     foreach group $groups {
       set buffer [odb::dbInst_create $block $master control_$index]
