@@ -64,4 +64,8 @@ run    what                                  stage         setup WNS    setup TN
                                                                                                                 rules
 023    make signoff at 591ba85 (run          partition     not read     not read     not read       not read    not run     stopped unfinished
        022's flow, gate-scan fix)            routing
+024    make signoff at 63b89b1; every        GDS           +0.732 ns    0            +0.054 ns      0           0, both     release 1.2 layouts; 362
+       step passed; both levels PASS;        sign-off                                sign-off                   levels,     delay cells; control-net slew
+       make release at 6457e87               partition                               partition                  extra       0.337 ns at most; 52.7% over
+                                                                                                                rules       both levels
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
