@@ -611,9 +611,9 @@ TopMetal1   42.8%     grid only, no fill
 ==========  ========  ======================
 
 The kit's density rules run on each level's final GDS in a sign-off run of
-their own. In run 022 every rule passed at both levels except TM2.c, the
-global TopMetal2 density of 25%, which only the chip's grid and fill can
-meet. The chip must therefore fill TopMetal2 over the block as it does
+their own. In runs 022 and 024 every rule passed at both levels except
+TM2.c, the global TopMetal2 density of 25%, which only the chip's grid and
+fill can meet. The chip must therefore fill TopMetal2 over the block as it does
 elsewhere, and should add no fill on Activ and Metal1 to Metal5 inside the
 block's outline.
 

@@ -220,6 +220,13 @@ passed``. The ``record`` check matched 17 of 17 figures at each level with
 ``runs/signoff.csv``. As before, the release's DRC of the partition leaves
 out the kit's extra rules, which ran in its sign-off above.
 
+CI
+==
+
+A local ``.ci/run`` with an empty HOME, in a clean clone of commit c001404,
+passed in 10 minutes 48 seconds beside no other run. It includes the
+partition's flow through placement with this release's control trees.
+
 Open
 ====
 
