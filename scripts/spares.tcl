@@ -45,6 +45,29 @@ if {[info exists ::env(SPARES_POINT)] && $::env(SPARES_POINT) ne ""} {
   }
 }
 
+# Spares that a metal-only change used, one instance a line
+set used_path [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+set used_names {}
+if {$used_path ne ""} {
+  if {![file isfile $used_path] || [catch {open $used_path r} channel]} {
+    puts "FAIL  used spares: '$used_path' is not a readable file (SPARES_USED)"
+    puts "SPARES FAIL: no list of used spares"
+    exit 2
+  }
+  set line_number 0
+  foreach line [split [read $channel] \n] {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[regexp {\s} $line]} {
+      puts "SPARES FAIL: line $line_number of $used_path is '$line', not one instance name (SPARES_USED)"
+      exit 2
+    }
+    lappend used_names $line
+  }
+  close $channel
+}
+
 read_db $odb_path
 set block [ord::get_db_block]
 set level [$block getName]
@@ -181,10 +204,13 @@ proc row_gaps {rows boxes reach {every_row 0}} {
   return $gaps
 }
 
-# Planted faults for the bad cases, edited in memory only
+# Planted faults for the bad cases, edited in memory only. Several scripts
+# run in the order given, so that a case can follow a legitimate change.
 if {[info exists ::env(SPARES_CASE)] && $::env(SPARES_CASE) ne ""} {
   puts "case: $::env(SPARES_CASE)"
-  source $::env(SPARES_CASE)
+  foreach script $::env(SPARES_CASE) {
+    source $script
+  }
 }
 
 # One pass over the instances
@@ -268,9 +294,46 @@ for {set index 0} {$index < [llength $numbers]} {incr index} {
   }
 }
 
+# Used spares by name. A listed tie cell is a fault and stays with the
+# unused ones.
+set used [dict create]
+set used_faults {}
+set listed {}
+foreach name $used_names {
+  if {$name in $listed} {
+    lappend used_faults "$name is listed twice"
+    continue
+  }
+  lappend listed $name
+  if {![regexp {^spare_([0-9]{3})_(.+)$} $name -> number kind] || ![dict exists $groups $number $kind]} {
+    lappend used_faults "$name is not a spare of $level"
+  } elseif {[[[dict get $groups $number $kind] getMaster] getName] eq $tie_master} {
+    lappend used_faults "$name is a tie cell"
+  } else {
+    dict set used $name [dict get $groups $number $kind]
+  }
+}
+
+# Tie nets by group
+set tie_owner [dict create]
+foreach number $numbers {
+  dict for {kind inst} [dict get $groups $number] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        dict set tie_owner [[$iterm getNet] getName] $number
+      }
+    }
+  }
+}
+
+# Group boxes. With a list of used spares, a group counts and covers only
+# while it holds an unused spare besides its tie cells.
 set boxes {}
+set counting {}
 foreach number $numbers {
   set box ""
+  set left 0
   dict for {kind inst} [dict get $groups $number] {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     if {$box eq ""} {
@@ -279,9 +342,15 @@ foreach number $numbers {
       lassign $box bx0 by0 bx1 by1
       set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
     }
+    if {[[$inst getMaster] getName] ne $tie_master && ![dict exists $used [$inst getName]]} {
+      incr left
+    }
   }
   set group_box($number) $box
-  lappend boxes $box
+  if {$left || $used_path eq ""} {
+    lappend counting $number
+    lappend boxes $box
+  }
 }
 
 # Group table
@@ -329,11 +398,67 @@ puts ""
 puts [format "spares: %d groups, %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
   [llength $numbers] [llength $spare_insts] $spare_area $share $cell_area]
 
+# Used spares and what is left
+if {$used_path ne ""} {
+  puts ""
+  puts "spares used by the change, from [file normalize $used_path]"
+  puts [format "%-22s %-6s %-6s %-20s %s" instance group kind master "pins and nets"]
+  set used_by_kind [dict create]
+  set used_by_group [dict create]
+  dict for {name inst} $used {
+    regexp {^spare_([0-9]{3})_(.+)$} $name -> number kind
+    dict incr used_by_kind $kind
+    dict lappend used_by_group $number $kind
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "(none)" : [$net getName]}]
+      if {[dict exists $tie_owner $net_name]} {
+        append net_name " (tie)"
+      }
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend inputs "[[$iterm getMTerm] getName]=$net_name"
+      } else {
+        lappend outputs "[[$iterm getMTerm] getName]=$net_name"
+      }
+    }
+    puts [format "%-22s %-6s %-6s %-20s %s" $name $number $kind [[$inst getMaster] getName] [join [concat $inputs $outputs] "  "]]
+  }
+
+  puts ""
+  puts [format "%-8s %-20s %6s %6s %6s" kind master cells used left]
+  foreach kind [lsort -dictionary [dict keys $by_kind]] {
+    set planned [expr {[dict exists $plan $kind] ? [dict get $plan $kind] : "(not planned)"}]
+    set count [expr {[dict exists $used_by_kind $kind] ? [dict get $used_by_kind $kind] : 0}]
+    puts [format "%-8s %-20s %6d %6d %6d" $kind $planned [dict get $by_kind $kind] $count [expr {[dict get $by_kind $kind] - $count}]]
+  }
+
+  puts ""
+  puts [format "%-6s %4s  %-24s %s" group used "kinds used" "kinds left unused"]
+  foreach number [lsort [dict keys $used_by_group]] {
+    set taken {}
+    set remaining {}
+    foreach kind [dict keys $plan] {
+      if {$kind in [dict get $used_by_group $number]} {
+        lappend taken $kind
+      } elseif {[dict exists $groups $number $kind] && [[[dict get $groups $number $kind] getMaster] getName] ne $tie_master} {
+        lappend remaining $kind
+      }
+    }
+    set shown [expr {[llength $remaining] ? [join $remaining ,] : "none, so the group no longer counts"}]
+    puts [format "%-6s %4d  %-24s %s" $number [llength $taken] [join $taken ,] $shown]
+  }
+  puts ""
+  puts "used spares: [dict size $used] in [dict size $used_by_group] groups, [expr {[llength $spare_insts] - [dict size $used]}] spares left unused"
+}
+
 # Point query
 if {$point ne ""} {
   lassign $point px py
   puts ""
-  puts [format "nearest spare of each kind to (%.2f, %.2f)" $px $py]
+  puts [format "nearest %s of each kind to (%.2f, %.2f)" [expr {$used_path eq "" ? "spare" : "unused spare"}] $px $py]
   puts [format "%-8s %-22s %-20s %-20s %s" kind instance master "centre (um)" "distance (um)"]
   foreach kind [dict keys $plan] {
     set best ""
@@ -341,6 +466,7 @@ if {$point ne ""} {
     foreach number $numbers {
       if {![dict exists $groups $number $kind]} continue
       set inst [dict get $groups $number $kind]
+      if {[dict exists $used [$inst getName]]} continue
       lassign [box_um [$inst getBBox]] x0 y0 x1 y1
       set distance [expr {hypot(($x0 + $x1) / 2.0 - $px, ($y0 + $y1) / 2.0 - $py)}]
       if {$distance < $best_distance} {
@@ -364,11 +490,50 @@ item 1 "spares present" "[llength $spare_insts] cells in [llength $numbers] grou
 item [expr {![llength $name_faults]}] "names and masters" \
   [expr {[llength $name_faults] ? [first_few $name_faults] : "[llength $numbers] groups from 000, each with its [dict size $plan] kinds"}]
 
+# Used spares. An input may stay on its group's tie net as a constant, but
+# one at least must be on a signal net.
+if {$used_path ne ""} {
+  set constants 0
+  dict for {name inst} $used {
+    set number [string range $name 6 8]
+    set signals 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin "$name/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        if {$net eq "NULL"} {
+          lappend used_faults "$pin is unconnected"
+        } elseif {![dict exists $tie_owner [$net getName]]} {
+          incr signals
+        } elseif {[dict get $tie_owner [$net getName]] eq $number} {
+          incr constants
+        }
+      } elseif {$net eq "NULL"} {
+        lappend used_faults "$pin is open"
+      } elseif {[dict exists $tie_owner [$net getName]]} {
+        lappend used_faults "$pin drives tie net [$net getName]"
+      }
+    }
+    if {!$signals} {
+      lappend used_faults "$name has no input on a signal net"
+    }
+  }
+  if {![llength $used_names]} {
+    lappend used_faults "$used_path names no spare (SPARES_USED stays empty while no spare is used)"
+  }
+  set figure "[dict size $used] spares in [dict size $used_by_group] groups, each driving a net and fed from\
+    a signal net, $constants inputs kept on a tie net of their own group"
+  item [expr {![llength $used_faults]}] "used spares" [expr {[llength $used_faults] ? [first_few $used_faults] : $figure}]
+}
+
 # Group count
+set count_figure [expr {$used_path eq "" ? "[llength $counting] groups" : \
+  "[llength $counting] of [llength $numbers] groups with unused spares"}]
 if {$minimum_groups eq ""} {
-  puts "SKIP  group count: [llength $numbers] groups, no minimum given (SPARES_MIN_GROUPS)"
+  puts "SKIP  group count: $count_figure, no minimum given (SPARES_MIN_GROUPS)"
 } else {
-  item [expr {[llength $numbers] >= $minimum_groups}] "group count" "[llength $numbers] groups, at least $minimum_groups required"
+  item [expr {[llength $counting] >= $minimum_groups}] "group count" "$count_figure, at least $minimum_groups required"
 }
 
 # Placement status
@@ -408,6 +573,7 @@ item [expr {![llength $oversize]}] "group size" \
 set tie_faults {}
 set output_faults {}
 set tied_pins 0
+set constant_pins 0
 foreach number $numbers {
   set members [dict get $groups $number]
   set tie_nets [dict create]
@@ -430,6 +596,16 @@ foreach number $numbers {
   }
   dict for {kind inst} $members {
     if {[[$inst getMaster] getName] eq $tie_master} continue
+    if {[dict exists $used [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && $net ne "NULL" && [dict exists $tie_nets [$net getName]]} {
+          incr constant_pins
+          lappend own "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -459,10 +635,18 @@ foreach number $numbers {
     }
   }
 }
+if {$used_path eq ""} {
+  set tie_figure "$tied_pins inputs, each on a tie net of its own group that reaches nothing else"
+  set output_figure "no spare output is connected"
+} else {
+  set tie_figure "$tied_pins inputs of unused spares and $constant_pins constant inputs of used ones,\
+    each on a tie net of its own group that reaches nothing else"
+  set output_figure "no output of the [expr {[llength $spare_insts] - [dict size $used]}] unused spares is connected"
+}
 item [expr {![llength $tie_faults]}] "tie connections" \
-  [expr {[llength $tie_faults] ? [first_few $tie_faults] : "$tied_pins inputs, each on a tie net of its own group that reaches nothing else"}]
+  [expr {[llength $tie_faults] ? [first_few $tie_faults] : $tie_figure}]
 item [expr {![llength $output_faults]}] "open outputs" \
-  [expr {[llength $output_faults] ? [first_few $output_faults] : "no spare output is connected"}]
+  [expr {[llength $output_faults] ? [first_few $output_faults] : $output_figure}]
 
 # Buckets of the reach's size over the group boxes, for nearest-group searches
 set bucket $reach
@@ -472,7 +656,7 @@ proc bucket_of {value origin} {
   expr {int(floor(($value - $origin) / $::bucket))}
 }
 set bucket_range {}
-foreach number $numbers {
+foreach number $counting {
   lassign $group_box($number) x0 y0 x1 y1
   for {set i [bucket_of $x0 $origin_x]} {$i <= [bucket_of $x1 $origin_x]} {incr i} {
     for {set j [bucket_of $y0 $origin_y]} {$j <= [bucket_of $y1 $origin_y]} {incr j} {
@@ -489,6 +673,9 @@ foreach number $numbers {
 # Nearest group to a point, as {distance number}, searched in rings of
 # buckets until no unseen bucket can hold a nearer box
 proc nearest {x y} {
+  if {$::bucket_range eq ""} {
+    return [list Inf ""]
+  }
   set i [bucket_of $x $::origin_x]
   set j [bucket_of $y $::origin_y]
   lassign $::bucket_range i0 j0 i1 j1
