@@ -21,3 +21,43 @@ $(REV2_TREE)/applied.txt: $(REV2_PATCHES) $(REV2_SOURCES)
 		echo "$$patch $$(sha1sum < $$patch | cut -c 1-12)" >> $@.part; \
 	done
 	mv $@.part $@
+
+# Synthesis of the patched RTL for both levels' equivalence checks, each in
+# a variant of its own
+REV2_RTL = $(abspath $(REV2_TREE))/rtl/fec_pkg.sv \
+	$(filter-out %/fec_pkg.sv,$(sort $(wildcard $(abspath $(REV2_TREE))/rtl/*.sv)))
+REV2_CORE := $(BUILD)/fec_core/results/ihp-sg13g2/fec_core/rev2
+REV2_TOP := $(BUILD)/fec_top/results/ihp-sg13g2/fec_top/rev2
+
+.PHONY: rev2-synth core-rev2 top-rev2 rev2-build
+
+rev2-synth: rev2-tree
+	$(call orfs,fec_core,FLOW_VARIANT=rev2_synth synth VERILOG_FILES="$(REV2_RTL)")
+	$(call orfs,fec_top,FLOW_VARIANT=rev2_synth \
+		$(CURDIR)/$(BUILD)/fec_top/results/ihp-sg13g2/fec_top/rev2_synth/1_2_yosys.v VERILOG_FILES="$(REV2_RTL)")
+
+# The metal-only change on release 1.2's final layout of a level, then the
+# flow's final report and GDS on it as variant rev2 (a level, its plan, the
+# start database, extra ORFS settings)
+rev2_eco = mkdir -p $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/rev2 $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/rev2 && \
+	start=$$(date +%s) && \
+	ECO_START=$(3) ECO_PLAN=eco/rev2/$(2) ECO_OUT=$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/rev2/6_1_fill.odb \
+		ECO_REPORTS=$(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/rev2 \
+		openroad -python -exit -threads $(NUM_CORES) flow/lib/metal_eco.py 2>&1 | tee $(BUILD)/$(1)/metal_eco.log && \
+	cp $(dir $(3))6_final.sdc $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/rev2/6_1_fill.sdc && \
+	$(call orfs,$(1),FLOW_VARIANT=rev2 do-6_report do-gds $(4)) && \
+	cp $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/rev2/6_1_fill.sdc $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/rev2/6_final.sdc && \
+	echo "$(1) rev2: metal-only change and final report in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/metal_eco_time.txt
+
+core-rev2:
+	@$(call rev2_eco,fec_core,fec_core.eco,$(BUILD)/fec_core/results/ihp-sg13g2/fec_core/eco/6_final.odb,)
+	$(MAKE) --no-print-directory core-fill CORE_VARIANT=rev2
+	$(MAKE) --no-print-directory core-abstract CORE_VARIANT=rev2
+
+top-rev2:
+	@$(call rev2_eco,fec_top,fec_top.eco,$(BUILD)/fec_top/results/ihp-sg13g2/fec_top/base/6_final.odb,CORE_RESULTS=$(CURDIR)/$(REV2_CORE))
+	$(MAKE) --no-print-directory top-fill TOP_FILL_IN=$(REV2_TOP)/6_final.gds TOP_FILL_OUT=$(REV2_TOP)/6_fill.gds
+
+rev2-build: rev2-synth
+	$(MAKE) --no-print-directory core-rev2
+	$(MAKE) --no-print-directory top-rev2

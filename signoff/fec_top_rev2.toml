@@ -12,6 +12,37 @@ synth = "build/flow/fec_top/results/ihp-sg13g2/fec_top/rev2_synth/1_2_yosys.v"
 odb = "build/flow/fec_top/results/ihp-sg13g2/fec_top/rev2/6_final.odb"
 gds = "build/flow/fec_top/results/ihp-sg13g2/fec_top/rev2/6_fill.gds"
 
+# Revision 2 is a metal-only change on release 1.2's final layout: its base
+# layers, pins and outline stay, and only the wiring of eco/rev2/fec_top.eco
+# may change, on Metal2 to Metal5 and Via1 to Via4 (specification, Revision 2
+# as a metal-only change)
+[frozen]
+start = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.odb"
+keep = ["base_layers", "pins", "outline"]
+layers = ["Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+reason = "the revision reuses release 1.2's masks below Metal2 and above Metal5"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the nets that the plan cuts, extends or makes
+[[goal]]
+figure = "nets_rerouted"
+max = 12
+
 # modes
 [[mode]]
 name = "func"
