@@ -20,9 +20,15 @@ orfs = mkdir -p $(BUILD)/$(1) && \
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
 # the partition's final result: the ECO stage's variant (the base variant
-# before it, for early views)
+# before it, for early views), and the top's. Revision 2 is variant rev2 of
+# both levels (mk/rev2.mk), signed off under its own configurations.
 CORE_VARIANT ?= eco
 core_final = $(BUILD)/fec_core/results/ihp-sg13g2/fec_core/$(CORE_VARIANT)
+TOP_VARIANT ?= base
+top_final = $(BUILD)/fec_top/results/ihp-sg13g2/fec_top/$(TOP_VARIANT)
+CORE_SIGNOFF ?= fec_core
+TOP_SIGNOFF ?= fec_top
+signoff_name = $(if $(filter fec_core,$(1)),$(CORE_SIGNOFF),$(TOP_SIGNOFF))
 
 # ORFS does not see a changed outline: when the derived outline differs from
 # the one that the level was floorplanned with, the floorplan and every later
@@ -133,13 +139,13 @@ top-timing:
 # clocks. The slack limit allows 5% of the period at placement: pass
 # FLAT_SLACK_LIMIT=0 once the levels are routed.
 FLAT_STAGE ?= 3_place
-FLAT_TOP_ODB ?= $(call results,fec_top)/$(FLAT_STAGE).odb
+FLAT_TOP_ODB ?= $(if $(flat_placed),$(call results,fec_top),$(top_final))/$(FLAT_STAGE).odb
 FLAT_CORE_ODB ?= $(if $(flat_placed),$(call results,fec_core),$(core_final))/$(FLAT_STAGE).odb
 FLAT_SLACK_LIMIT ?= -0.43
 FLAT_DIR := $(BUILD)/fec_top/flat
 flat_placed = $(filter 3_%,$(FLAT_STAGE))
 flat_export = FLAT_ODB=$(2) FLAT_PREFIX=$(FLAT_DIR)/$(1) \
-	$(if $(flat_placed),,FLAT_SPEF_FROM=build/signoff/$(1)/parasitics) \
+	$(if $(flat_placed),,FLAT_SPEF_FROM=build/signoff/$(call signoff_name,$(1))/parasitics) \
 	openroad -exit -no_init -threads $(NUM_CORES) flow/fec_top/flat_export.tcl > $(FLAT_DIR)/export_$(1).log
 flat_sta = FLAT_CORNER=$(1) FLAT_DIR=$(or $(4),$(FLAT_DIR)) FLAT_REPORT=$(2) FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) \
 	FLAT_PROPAGATED=$(if $(flat_placed),0,1) FLAT_EXTRA=$(3) \
@@ -282,13 +288,19 @@ clean-core:
 clean-top:
 	rm -rf $(BUILD)/fec_top
 
-# Sign-off of both levels from a clean checkout. The partition's sign-off
-# runs beside the top's build and the partition's density run, and the
-# gate-level simulations, the strict antenna deck (mk/antenna.mk) and the
-# top's density run beside the top's sign-off. Every step runs
-# even when an earlier one fails, each with its log and its time in
-# build/steps, and the target fails if any did.
+# Sign-off of the current release from a clean checkout: release 1.2's
+# layouts of both levels, revision 2's metal-only change on each (mk/rev2.mk),
+# and the revised design's sign-off and own checks. The partition's
+# sign-off runs beside the top's change and the partition's density run, and
+# the gate-level simulations, the strict antenna deck (mk/antenna.mk) and the
+# top's density run beside the top's sign-off. Every step runs even when an
+# earlier one fails, each with its log and its time in build/steps, and the
+# target fails if any did.
 STEPS := build/steps
+REV2_VARS := CORE_VARIANT=rev2 TOP_VARIANT=rev2 CORE_SIGNOFF=fec_core_rev2 TOP_SIGNOFF=fec_top_rev2 \
+	SPARES_CORE_USED=$(BUILD)/fec_core/reports/ihp-sg13g2/fec_core/rev2/spares_used.txt \
+	SPARES_TOP_USED=$(BUILD)/fec_top/reports/ihp-sg13g2/fec_top/rev2/spares_used.txt \
+	XRESET_RTL=build/eco/rev2/tree/rtl
 step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(STEPS)/$(firstword $(1)).log 2>&1; status=$$?; \
 	echo "$(firstword $(1)) $$status $$(date -d @$$start +%H:%M) $$(( $$(date +%s) - start ))" >> $(STEPS)/times.txt; \
 	if [ $$status -ne 0 ]; then echo $(firstword $(1)) >> $(STEPS)/failed.txt; fi
@@ -296,56 +308,64 @@ step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(STEPS)/$(firstw
 signoff:
 	rm -rf $(STEPS) && mkdir -p $(STEPS) && git rev-parse HEAD > $(STEPS)/commit.txt
 	$(call step,core-build NUM_CORES=8)
-	( $(call step,signoff-core SIGNOFF_CORES=8 SIGNOFF_RECORD=--record) ) & \
-	( $(call step,top-build NUM_CORES=4); $(call step,check-power-sources); $(call step,check-floorplan-final); \
-		$(call step,spares-check); $(call step,density-core) ); wait
-	( $(call step,signoff-top SIGNOFF_CORES=8 SIGNOFF_RECORD=--record) ) & \
-	( $(call step,gate-scan); $(call step,gate-standby); $(call step,gate-bist); $(call step,xreset); \
-		$(call step,antenna-strict) ) & \
-	( $(call step,density-top) ); wait
-	$(call step,signoff-flat NUM_CORES=8)
-	$(call step,control-nets)
-	$(call step,delay-cells)
-	$(call step,ir-sum)
-	$(call step,views)
-	$(call step,views-check)
+	( $(call step,top-build NUM_CORES=4) ) & ( $(call step,rev2-synth NUM_CORES=4) ); wait
+	$(call step,core-rev2 NUM_CORES=8)
+	( $(call step,signoff-core SIGNOFF_CORES=8 SIGNOFF_RECORD=--record $(REV2_VARS)) ) & \
+	( $(call step,top-rev2 NUM_CORES=4); $(call step,check-power-sources $(REV2_VARS)); \
+		$(call step,check-floorplan-final $(REV2_VARS)); $(call step,spares-check $(REV2_VARS)); \
+		$(call step,density-core $(REV2_VARS)) ); wait
+	( $(call step,signoff-top SIGNOFF_CORES=8 SIGNOFF_RECORD=--record $(REV2_VARS)) ) & \
+	( $(call step,gate-scan $(REV2_VARS)); $(call step,gate-standby $(REV2_VARS)); $(call step,gate-bist $(REV2_VARS)); \
+		$(call step,xreset $(REV2_VARS)); $(call step,antenna-strict $(REV2_VARS)) ) & \
+	( $(call step,density-top $(REV2_VARS)) ); wait
+	$(call step,signoff-flat NUM_CORES=8 $(REV2_VARS))
+	$(call step,control-nets $(REV2_VARS))
+	$(call step,delay-cells $(REV2_VARS))
+	$(call step,ir-sum $(REV2_VARS))
+	$(call step,views $(REV2_VARS))
+	$(call step,views-check $(REV2_VARS))
+	$(call step,rev2-compare $(REV2_VARS))
 	@cat $(STEPS)/times.txt
 	@if [ -s $(STEPS)/failed.txt ]; then echo "make signoff: failed: $$(cat $(STEPS)/failed.txt | xargs)"; exit 1; fi
 	@echo "make signoff: every step passed"
 
 signoff-core:
-	signoff run signoff/fec_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD)/fec_core/signoff.log
+	signoff run signoff/$(CORE_SIGNOFF).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD)/fec_core/signoff_$(CORE_SIGNOFF).log
 
 signoff-top:
-	signoff run signoff/fec_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD)/fec_top/signoff.log
+	signoff run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD)/fec_top/signoff_$(TOP_SIGNOFF).log
 
 # Release bars at both levels, on the layouts that make signoff built and
-# against the figures that it recorded. Each run has a folder of its own, so
-# that the top's levels check reads the partition's recorded run.
-.PHONY: release
+# against the figures that it recorded, for the current release (revision 2).
+# Each run has a folder of its own, so that the top's levels check reads the
+# partition's recorded run.
+.PHONY: release release-run
 release:
+	$(MAKE) --no-print-directory release-run $(REV2_VARS)
+
+release-run:
 	mkdir -p $(SIGNOFF_RUNS)
-	( signoff run signoff/fec_core.toml --release -j 8 --out $(SIGNOFF_RUNS)/fec_core.release \
-		> $(SIGNOFF_RUNS)/fec_core.release.log 2>&1; echo $$? > $(SIGNOFF_RUNS)/fec_core.release.status ) & \
-	( signoff run signoff/fec_top.toml --release -j 6 --out $(SIGNOFF_RUNS)/fec_top.release \
-		> $(SIGNOFF_RUNS)/fec_top.release.log 2>&1; echo $$? > $(SIGNOFF_RUNS)/fec_top.release.status ) & \
+	( signoff run signoff/$(CORE_SIGNOFF).toml --release -j 8 --out $(SIGNOFF_RUNS)/$(CORE_SIGNOFF).release \
+		> $(SIGNOFF_RUNS)/$(CORE_SIGNOFF).release.log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(CORE_SIGNOFF).release.status ) & \
+	( signoff run signoff/$(TOP_SIGNOFF).toml --release -j 6 --out $(SIGNOFF_RUNS)/$(TOP_SIGNOFF).release \
+		> $(SIGNOFF_RUNS)/$(TOP_SIGNOFF).release.log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(TOP_SIGNOFF).release.status ) & \
 	wait
-	tail -n 3 $(SIGNOFF_RUNS)/fec_core.release.log $(SIGNOFF_RUNS)/fec_top.release.log
-	[ "$$(cat $(SIGNOFF_RUNS)/fec_core.release.status)" = 0 ] && [ "$$(cat $(SIGNOFF_RUNS)/fec_top.release.status)" = 0 ]
+	tail -n 3 $(SIGNOFF_RUNS)/$(CORE_SIGNOFF).release.log $(SIGNOFF_RUNS)/$(TOP_SIGNOFF).release.log
+	[ "$$(cat $(SIGNOFF_RUNS)/$(CORE_SIGNOFF).release.status)" = 0 ] && [ "$$(cat $(SIGNOFF_RUNS)/$(TOP_SIGNOFF).release.status)" = 0 ]
 
 # flat timing on the routed netlists with sign-off's parasitics
 signoff-flat:
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final FLAT_SLACK_LIMIT=0
 
 check-floorplan-final:
-	$(MAKE) --no-print-directory check-floorplan CORE_PLACED=../$(CORE_VARIANT)/6_final.odb TOP_PLACED=6_final.odb TOP_REQUIRED=1
+	$(MAKE) --no-print-directory check-floorplan CORE_PLACED=../$(CORE_VARIANT)/6_final.odb TOP_PLACED=../$(TOP_VARIANT)/6_final.odb TOP_REQUIRED=1
 
 # Outline that 53% utilization gives, from the routed areas of both levels
 .PHONY: outline-final
 outline-final:
 	AREA_ODB=$(core_final)/6_final.odb AREA_OUT=$(BUILD)/fec_core/area.json \
 		openroad -exit -no_init scripts/layout_area.tcl > $(BUILD)/fec_core/area.log
-	AREA_ODB=$(call results,fec_top)/6_final.odb AREA_OUT=$(BUILD)/fec_top/area.json \
+	AREA_ODB=$(top_final)/6_final.odb AREA_OUT=$(BUILD)/fec_top/area.json \
 		openroad -exit -no_init scripts/layout_area.tcl > $(BUILD)/fec_top/area.log
 	$(PYTHON) scripts/outline_at_utilization.py $(BUILD)/fec_core/area.json $(BUILD)/fec_top/area.json \
 		| tee $(BUILD)/outline_final.txt

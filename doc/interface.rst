@@ -98,9 +98,17 @@ may be low for any number of cycles; the rate at which packets can be taken
 without loss is given in the design specification ("Output order and
 overflow"). ``m_axis_tuser`` is high on every beat of a packet whose codeword
 was uncorrectable (its bytes are sent uncorrected) and on the closing beat that
-ends a packet cut by a supply fault. That closing beat is one extra beat with
+ends a packet cut by a supply fault. From revision 2 (ID[15:8] = 0x02) such a
+packet also carries the transport_error_indicator of the MPEG-2 systems
+standard (ISO/IEC 13818-1, transport packet header): bit 7 of beat 1, the byte
+after 0x47, is sent as 1, so that a demultiplexer that reads only the header
+sees the packet as damaged. Every other byte, and every byte of a packet that
+decoded clean or was corrected, is sent as decoded, so a good packet whose
+bit 7 is already 1 keeps it. Revision 1 sends beat 1 as decoded in every
+packet. That closing beat is one extra beat with
 TDATA 0 and TLAST 1 after the beats already sent, so a cut packet is shorter or
-longer than 188 beats and always flagged. While ``rst_n`` is asserted
+longer than 188 beats and always flagged. The closing beat's TDATA is 0 in
+revision 2 too, also when the cut falls at beat 1. While ``rst_n`` is asserted
 ``m_axis_tvalid`` is low; an open packet is abandoned, so the demultiplexer
 should be reset with ``rst_n``.
 
@@ -121,7 +129,7 @@ Registers
 =========  ===============  ======  ==============================================================
 address    name             access  fields
 =========  ===============  ======  ==============================================================
-0x00       ID               RO      [31:16] 0x0FEC, [15:8] version 0x01, [7:0] ``NUM_CHANNELS``
+0x00       ID               RO      [31:16] 0x0FEC, [15:8] revision (0x02; 0x01 in releases 1.0 to 1.2), [7:0] ``NUM_CHANNELS``
 0x04       CTRL             RW      [0] RUN, [1] BIST_START (write 1; reads 0), [2] CLEAR (write 1 clears every counter; reads 0)
 0x08       STATUS           RO      [2:0] PWR_STATE, [3] RAIL_GOOD, [7:4] LOCKED per channel, [8] BIST_BUSY
 0x0C       IRQ_STATUS       W1C     [0] RAIL_FAULT, [1] UNCORRECTABLE, [2] OVERFLOW, [3] BIST_DONE, [4] WAKE_DONE, [5] SLEEP_DONE

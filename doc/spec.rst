@@ -646,6 +646,139 @@ the nearest spare of each kind for a point of the layout, and fails when a
 group is incomplete, a spare input is not tied within its group, or a
 standard cell lies more than 150 um from every group.
 
+Revision 2 as a metal-only change
+---------------------------------
+
+Revision 2 (release 1.3) adds the transport error indicator to the packet
+output and raises the ID register's revision to 0x02 (the interface
+specification gives both). It is made on release 1.2's final layouts in the
+metal layers alone, from the spare groups and new wiring. ``rtl/``, ``tb/``,
+``constraints/`` and the flow up to release 1.2's final databases stay as
+released, so that ``make`` rebuilds those databases unchanged. The RTL, bench
+and model changes are patches in ``eco/rev2``, which ``make rev2-tree``
+applies to a copy in the build folder.
+
+Logic
+~~~~~
+
+In ``ts_out`` the byte of a beat is ``beat_data``, and its bit 7 is inverted
+once in the released netlist (net ``u_ts_out/_0881_``, which drives only the
+port register's and the skid register's input gates). Revision 2 sets that bit
+on the first data byte of an uncorrectable packet:
+
+.. code-block:: text
+
+   first_byte  = !header_q & (index_q == 0)
+   beat_bit7_n = !(beat_bit7 | (first_byte & bad_q))
+
+The byte counter ``index_q`` is 0 on both the sync byte and the first data
+byte, and the sync byte is told apart by ``header_q``. Both registers that
+take ``beat_data`` (``ts_tdata`` and ``skid_data_q``) read the new bit, so a
+TREADY stall in the skid register keeps it. The supply-fault closing beat is
+made in the strip's ``axis_out`` and does not pass through this logic.
+
+The gates come from the two partition groups that the spare script's point
+query gives as nearest to the byte counter (group 022, 80 to 100 um from the
+``index_q`` registers) and to the beat path (group 023, about 100 um from the
+two loads of the inverted bit). An AND-OR-invert with both AND inputs on one
+net serves as a NOR, and a multiplexer whose data input 1 stays on its tie
+cell serves as an AND with one inverted input (``X = A0 & !S``). The inverted
+``index_q[6]`` is taken from the released inverter  ``u_ts_out/_1036_``.
+
+=========================  =====================  =======================================  ===========================
+spare                      kind                   function                                 net made
+=========================  =====================  =======================================  ===========================
+``spare_022_nor0``         NOR2                   ``!(index_q[1] | index_q[0])``           ``eco_rev2_index_zero_1_0``
+``spare_022_nor1``         NOR2                   ``!(index_q[3] | index_q[2])``           ``eco_rev2_index_zero_3_2``
+``spare_022_aoi``          AND-OR-invert          ``!(index_q[5] | index_q[4])``           ``eco_rev2_index_zero_5_4``
+``spare_022_mux``          multiplexer            ``!index_q[6] & !index_q[7]``            ``eco_rev2_index_zero_7_6``
+``spare_022_nand0`` NAND2  ``index_q[3:0] != 0``  ``eco_rev2_index_any_3_0``
+``spare_022_nand1`` NAND2  ``index_q[7:4] != 0``  ``eco_rev2_index_any_7_4``
+``spare_023_nor0``         NOR2                   ``index_q[7:4] == 0 & !header_q``        ``eco_rev2_first_clear``
+``spare_023_mux``          multiplexer            ``first_clear & index_q[3:0] == 0``      ``eco_rev2_first_byte``
+``spare_023_inv0``         inverter               ``beat_bit7``                            ``eco_rev2_beat_bit7``
+``spare_023_aoi``          AND-OR-invert          ``!((first_byte & bad_q) | beat_bit7)``  ``eco_rev2_beat_bit7_n``
+=========================  =====================  =======================================  ===========================
+
+In the strip, ``RDATA`` is loaded from the read mux when ``read_go`` is high
+(net ``u_regs/_0103_``). The released netlist decodes the ID word
+(``ar_word_q == 0``) into net ``u_regs/_0242_``, but the ID constant's own
+bits are merged into the other words' terms, so the change is made at the two
+``RDATA`` registers' inputs. An ID read is ``id_read = read_go & (ar_word_q ==
+0)``, and on it the read mux gives 1 on bit 8 and 0 on bit 9 in revision 1.
+Revision 2 takes ``D8' = D8 & !id_read`` and ``D9' = D9 | id_read``, where D8
+and D9 are the released register inputs (nets ``u_regs/_0067_`` and
+``u_regs/_0066_``). A NAND2 with both inputs on one net serves as an inverter.
+
+=========================  ========================  ======================  ======================
+spare                      kind                      function                net made
+=========================  ========================  ======================  ======================
+``spare_005_nand0`` NAND2  ``!(read_go & id_word)``  ``eco_rev2_id_read_n``
+``spare_005_inv0``         inverter                  ``id_read``             ``eco_rev2_id_read``
+``spare_005_nor0``         NOR2                      ``!(D9 | id_read)``     ``eco_rev2_rdata_9_n``
+``spare_004_inv0``         inverter                  ``D9 | id_read``        ``eco_rev2_rdata_9``
+``spare_004_nand0`` NAND2  ``!D8``                   ``eco_rev2_rdata_8_n``
+``spare_004_nor0``         NOR2                      ``D8 & !id_read``       ``eco_rev2_rdata_8``
+=========================  ========================  ======================  ======================
+
+Group 005 lies 30 um from the ``RDATA`` registers. A strip group holds one
+gate of each kind, so the second half is taken from group 004, 270 um west,
+the nearer of its two neighbours. No spare flop is used at either level, so
+no clock, reset or scan chain changes.
+
+Connections
+~~~~~~~~~~~
+
+``eco/rev2/fec_core.eco`` and ``eco/rev2/fec_top.eco`` list every pin that
+changes net. A spare input leaves its group's tie net, and a released cell's
+input moves from its old net to a new one (in the partition the two loads of
+``u_ts_out/_0881_``, in the strip the two ``RDATA`` register inputs).
+
+================================  =========================  ==========================
+nets                              partition                  strip
+================================  =========================  ==========================
+cut (a pin leaves them)           7 (6 tie nets and          4 (2 tie nets, ``_0066_``,
+                                  ``_0881_``)                ``_0067_``)
+extended (a spare input joins)    10 (``index_q`` but bit    2 (``_0103_``, ``_0242_``)
+                                  6, ``_0941_``,
+                                  ``header_q``, ``bad_q``)
+made                              10                         6
+routed                            27                         12
+================================  =========================  ==========================
+
+The stage (``flow/lib/metal_eco.py``, ``make core-rev2`` and ``make
+top-rev2``) starts from the level's release 1.2 database, makes the
+connections, and deletes the wiring of every net in the table. Every other net
+is held as fixed wiring while both routers run, so that the detailed router
+routes only those nets and moves no neighbour or clock trunk, and gets its own
+wiring back afterwards. Routing is on Metal2 to Metal5. The new wiring
+therefore changes Metal2 to Metal5 and Via1 to Via4. Metal1 changes only
+where a new Via1 lands on a cell's Metal1 pin, whose bottom enclosure is drawn
+in Metal1, and where a cut pin's old Via1 goes. No connection to be cut is
+drawn in Metal1 beyond such vias. The metal fill within 1 um of new wiring on
+its layer is removed, and the GDS fill step runs again on the result. No cell
+is added, removed, moved or resized, so timing can be repaired only by wiring
+and spares, and no delay cell is added. Antennas are checked on the result
+and could be repaired only by routing.
+
+Timing
+~~~~~~
+
+In release 1.2's sign-off extraction the paths through the inverted bit 7
+have 5.1 ns of setup slack at the slow corner (``ts_tdata[7]`` 5.14 ns,
+``skid_data_q[7]`` 5.37 ns), so about 250 um of new wire and two gates fit.
+The ``ts_tdata`` output budget runs from the port register's clock pin to the
+port and does not change. Every new path adds gates and wire to a path that
+met hold, and the strip's ``RDATA`` paths are on aclk with half the clock's
+rate. The revised design is signed off as its own configurations
+(``signoff/fec_core_rev2.toml`` and ``signoff/fec_top_rev2.toml``), with the
+same limits, the patched RTL's synthesis for equivalence, and a ``[frozen]``
+table that holds the base layers, pins and outline to release 1.2's database
+and the changed layers to Metal2 to Metal5 and Via1 to Via4. Their goals allow
+no cell added, removed, moved or resized, and at most the table's routed nets.
+``make spares-check`` lists the used spares from the stage's
+``spares_used.txt`` and judges the rest.
+
 Outline from the first full pass
 --------------------------------
 

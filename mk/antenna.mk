@@ -25,7 +25,7 @@
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR := build/antenna
 ANTENNA_DECK := $(ANTENNA_DIR)/strict.drc
-ANTENNA_GDS ?= $(call results,fec_top)/6_final.gds
+ANTENNA_GDS ?= $(top_final)/6_final.gds
 ANTENNA_TOP ?= fec_top
 ANTENNA_THREADS ?= 4
 # the run's folder follows the top cell: give ANTENNA_RUN as well for
@@ -70,7 +70,7 @@ antenna-strict: $(ANTENNA_RUN)/antenna.lyrdb
 # markers only for broken rules; its log ends with each layer's global
 # density against its limits. Usage, one layout at a time:
 #   make density-probe DENSITY_GDS=path/6_final.gds DENSITY_TOP=fec_core
-DENSITY_GDS ?= $(call results,fec_top)/6_final.gds
+DENSITY_GDS ?= $(top_final)/6_final.gds
 DENSITY_TOP ?= fec_top
 DENSITY_RUN ?= build/density/$(DENSITY_TOP)
 density-probe:

@@ -21,8 +21,9 @@ xreset_run = rm -rf $(1) && mkdir -p $(1) && \
 		$(2)/fec_pkg.sv $(1)/fec_top_flat.v $(XRESET_SOURCES) > $(1)/iverilog.log 2>&1 && \
 	timeout 60 vvp -n $(1)/xreset.vvp > $(1)/xreset.log 2>&1
 
+XRESET_RTL ?= rtl
 xreset:
-	@$(call xreset_run,$(CHECKS)/xreset,rtl) || \
+	@$(call xreset_run,$(CHECKS)/xreset,$(XRESET_RTL)) || \
 		{ tail -n 20 $(CHECKS)/xreset/*.log; echo "XRESET FAIL: the simulation did not run"; exit 1; }
 	@grep -v 'finish called' $(CHECKS)/xreset/xreset.log
 	@grep -q '^XRESET PASS$$' $(CHECKS)/xreset/xreset.log
@@ -44,8 +45,8 @@ xreset-bad:
 
 # Static IR drop of each rail summed over the partition and the top, read from
 # the two levels' sign-off runs
-IR_CORE ?= build/signoff/fec_core
-IR_TOP ?= build/signoff/fec_top
+IR_CORE ?= build/signoff/$(CORE_SIGNOFF)
+IR_TOP ?= build/signoff/$(TOP_SIGNOFF)
 ir-sum:
 	@mkdir -p $(CHECKS)
 	@$(PYTHON) scripts/ir_sum.py $(IR_CORE) $(IR_TOP) | tee $(CHECKS)/ir_sum.log
@@ -76,9 +77,11 @@ power-sources:
 		$(PYTHON) scripts/power_sources.py signoff/$$level.toml build/flow/$$level/power_sources.toml --write || exit 1; \
 	done
 
+# on the configurations signed off (CORE_SIGNOFF, TOP_SIGNOFF)
 check-power-sources:
-	@status=0; for level in $(POWER_LEVELS); do \
-		$(PYTHON) scripts/power_sources.py signoff/$$level.toml build/flow/$$level/power_sources.toml || status=1; \
+	@status=0; for pair in fec_core:$(CORE_SIGNOFF) fec_top:$(TOP_SIGNOFF); do \
+		level=$${pair%%:*}; config=$${pair#*:}; \
+		$(PYTHON) scripts/power_sources.py signoff/$$config.toml build/flow/$$level/power_sources.toml || status=1; \
 	done; exit $$status
 
 # A configuration with one tap moved and one missing must fail on both

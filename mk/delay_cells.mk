@@ -5,7 +5,7 @@
 
 DELAY_DIR := build/delay_cells
 DELAY_THREADS := 4
-DELAY_SPEF := build/signoff/fec_core/parasitics
+DELAY_SPEF := build/signoff/$(CORE_SIGNOFF)/parasitics
 DELAY_LAYOUTS := $(BUILD)/fec_core/results/ihp-sg13g2/fec_core
 DELAY_STAGES := cts $(DELAY_LAYOUTS)/base/4_cts.odb eco_1 $(DELAY_LAYOUTS)/eco_1/6_final.odb \
 	eco_2 $(DELAY_LAYOUTS)/eco_2/6_final.odb

@@ -10,8 +10,8 @@
 FILL_PYTHON ?= $(PYTHON_EXE)
 CORE_FILL_IN ?= $(core_final)/6_final.gds
 CORE_FILL_OUT ?= $(core_final)/6_fill.gds
-TOP_FILL_IN ?= $(call results,fec_top)/6_final.gds
-TOP_FILL_OUT ?= $(call results,fec_top)/6_fill.gds
+TOP_FILL_IN ?= $(top_final)/6_final.gds
+TOP_FILL_OUT ?= $(top_final)/6_fill.gds
 TOP_FILL_PARTITION ?=
 FILL_THREADS ?= $(NUM_CORES)
 

@@ -5,7 +5,7 @@
 
 GATE_DIR := build/gate_sim
 GATE_CORE_NETLIST ?= $(core_final)/6_final.v
-GATE_TOP_NETLIST ?= $(call results,fec_top)/6_final.v
+GATE_TOP_NETLIST ?= $(top_final)/6_final.v
 
 .PHONY: gate-sim gate-scan gate-scan-bad gate-standby gate-standby-bad gate-bist gate-bist-bad
 

@@ -2,7 +2,7 @@
 
 SPARES_DIR := build/checks/spares
 SPARES_CORE_ODB ?= $(core_final)/6_final.odb
-SPARES_TOP_ODB ?= $(call results,fec_top)/6_final.odb
+SPARES_TOP_ODB ?= $(top_final)/6_final.odb
 SPARES_LEVEL ?= fec_core
 SPARES_POINT ?=
 

@@ -4,8 +4,8 @@
 VIEWS_DIR := build/views/fec_top
 VIEWS_WORK := build/scratch/views
 VIEWS_THREADS := 2
-VIEWS_RESULTS := $(call results,fec_top)
-VIEWS_SIGNOFF := build/signoff/fec_top
+VIEWS_RESULTS := $(top_final)
+VIEWS_SIGNOFF := build/signoff/$(TOP_SIGNOFF)
 VIEWS_TAPS := $(BUILD)/fec_top/power_sources.toml
 VIEWS_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEWS_TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef

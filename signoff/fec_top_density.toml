@@ -5,10 +5,15 @@
 include = "signoff/fec_top.limits.toml"
 design = "design.json"
 
+# variants of the top and of the partition (rev2 for revision 2)
+[vars]
+variant = "base"
+core_variant = "eco"
+
 [files]
 synth = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/1_2_yosys.v"
-odb = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.odb"
-gds = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_fill.gds"
+odb = "build/flow/fec_top/results/ihp-sg13g2/fec_top/$variant/6_final.odb"
+gds = "build/flow/fec_top/results/ihp-sg13g2/fec_top/$variant/6_fill.gds"
 
 [[mode]]
 name = "func"
@@ -16,9 +21,9 @@ sdc = ["constraints/fec_top.func.sdc"]
 
 [[macro]]
 name = "fec_core"
-lef = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core.lef"
-gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/6_fill.gds"
-lib = { slow = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_slow.lib", fast = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_fast.lib", typical = "build/flow/fec_core/results/ihp-sg13g2/fec_core/eco/fec_core_typ.lib" }
+lef = "build/flow/fec_core/results/ihp-sg13g2/fec_core/$core_variant/fec_core.lef"
+gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/$core_variant/6_fill.gds"
+lib = { slow = "build/flow/fec_core/results/ihp-sg13g2/fec_core/$core_variant/fec_core_slow.lib", fast = "build/flow/fec_core/results/ihp-sg13g2/fec_core/$core_variant/fec_core_fast.lib", typical = "build/flow/fec_core/results/ihp-sg13g2/fec_core/$core_variant/fec_core_typ.lib" }
 
 # SRAMs inside the partition
 [[macro]]
