@@ -61,3 +61,16 @@ top-rev2:
 rev2-build: rev2-synth
 	$(MAKE) --no-print-directory core-rev2
 	$(MAKE) --no-print-directory top-rev2
+
+# Release 1.2 against revision 2: each level's filled GDS compared layer by
+# layer, and the change summaries of the ECO stages
+.PHONY: rev2-compare
+rev2-compare:
+	@[ -n "$(PYTHON_EXE)" ] || { echo "rev2-compare: PYTHON_EXE is not set (a Python with the klayout module)"; exit 1; }
+	@mkdir -p $(REV2_DIR)
+	$(PYTHON_EXE) scripts/gds_compare.py $(BUILD)/fec_core/results/ihp-sg13g2/fec_core/eco/6_fill.gds $(REV2_CORE)/6_fill.gds \
+		| tee $(REV2_DIR)/fec_core_gds.txt
+	$(PYTHON_EXE) scripts/gds_compare.py $(BUILD)/fec_top/results/ihp-sg13g2/fec_top/base/6_fill.gds $(REV2_TOP)/6_fill.gds \
+		| tee $(REV2_DIR)/fec_top_gds.txt
+	cat $(BUILD)/fec_core/reports/ihp-sg13g2/fec_core/rev2/eco_summary.txt $(BUILD)/fec_top/reports/ihp-sg13g2/fec_top/rev2/eco_summary.txt
+	cat $(BUILD)/fec_core/metal_eco_time.txt $(BUILD)/fec_top/metal_eco_time.txt
