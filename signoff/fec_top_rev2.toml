@@ -12,16 +12,18 @@ synth = "build/flow/fec_top/results/ihp-sg13g2/fec_top/rev2_synth/1_2_yosys.v"
 odb = "build/flow/fec_top/results/ihp-sg13g2/fec_top/rev2/6_final.odb"
 gds = "build/flow/fec_top/results/ihp-sg13g2/fec_top/rev2/6_fill.gds"
 
-# Revision 2 is a metal-only change on release 1.2's final layout: its base
-# layers, pins and outline stay, and only the wiring of eco/rev2/fec_top.eco
-# may change, on Metal2 to Metal5 and Via1 to Via4 (specification, Revision 2
-# as a metal-only change). Metal1 changes only in the bottom enclosures of the
-# Via1 cuts that land on the pins which the plan connects or cuts.
+# Revision 2 is a metal-only change on release 1.2's final layout
+# (specification, Revision 2 as a metal-only change). The frozen table names
+# what stays: the base layers, pins and outline, and the wiring, vias and fill
+# above Metal5. Metal2 to Metal5 and Via1 to Via4 carry the new wiring of
+# eco/rev2/fec_top.eco. Metal1 is left out because it changes in the bottom
+# enclosures of the Via1 cuts that land on the pins which the plan connects
+# or cuts, and nowhere else.
 [frozen]
 start = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.odb"
 keep = ["base_layers", "pins", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "the revision reuses release 1.2's masks below Metal1 and above Metal5, and Metal1 changes only in the enclosures of the new and removed Via1 cuts on the plan's pins"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the revision reuses release 1.2's masks below Metal1, and its grid and fill above Metal5"
 
 [[goal]]
 figure = "cells_added"
