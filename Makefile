@@ -280,8 +280,9 @@ bench-core:
 # The test command of the README, which CI runs. The benches of both levels
 # and the partition's flow run side by side, each with a third of the cores.
 CI_SHARE ?= 5
-ci: model-test xreset xreset-bad ir-sum-bad check-power-sources-bad antenna-strict-bad fill-bad bench-mutant
+ci: model-test xreset xreset-bad ir-sum-bad check-power-sources-bad antenna-strict-bad fill-bad bench-mutant rev2-model-test
 	$(MAKE) --no-print-directory -j3 bench-top bench-core ci-flow NUM_CORES=$(CI_SHARE) SIGNOFF_CORES=$(CI_SHARE)
+	$(MAKE) --no-print-directory -j2 bench-rev2-top bench-rev2-core SIGNOFF_CORES=7
 
 clean-core:
 	rm -rf $(BUILD)/fec_core

@@ -74,3 +74,11 @@ rev2-compare:
 		| tee $(REV2_DIR)/fec_top_gds.txt
 	cat $(BUILD)/fec_core/reports/ihp-sg13g2/fec_core/rev2/eco_summary.txt $(BUILD)/fec_top/reports/ihp-sg13g2/fec_top/rev2/eco_summary.txt
 	cat $(BUILD)/fec_core/metal_eco_time.txt $(BUILD)/fec_top/metal_eco_time.txt
+
+# The revised design's bench and the patched model, in CI
+.PHONY: rev2-model-test bench-rev2-top bench-rev2-core
+rev2-model-test: rev2-tree
+	cd $(REV2_TREE) && $(PYTHON) -m pytest model -q
+
+bench-rev2-top bench-rev2-core: bench-rev2-%: rev2-tree
+	signoff run signoff/fec_$*_rev2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/fec_$*_rev2.bench

@@ -46,10 +46,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets that the plan cuts, extends or makes
+# the 27 nets that the plan cuts, extends or makes, and the metal fill that
+# their wiring displaces, which the count takes as one more
 [[goal]]
 figure = "nets_rerouted"
-max = 27
+max = 28
 
 # modes
 [[mode]]
