@@ -108,8 +108,14 @@ for name in touched:
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
     net.clearGuides()
-    if len(net.getITerms()) + len(net.getBTerms()) < 2:
-        fail(f"net {name} is left with fewer than two pins")
+    # A spare group's tie net may be left with its tie cell alone, which
+    # needs no wiring; any other net needs a driver and a load
+    pins = list(net.getITerms())
+    if len(pins) + len(net.getBTerms()) < 2:
+        if not (len(pins) == 1 and not net.getBTerms() and pins[0].getInst().getName().startswith("spare_")
+                and pins[0].isOutputSignal()):
+            fail(f"net {name} is left with fewer than two pins")
+        say(f"{name} keeps only {pins[0].getInst().getName()}, so it has no wiring")
 
 # Every other net is held as special wiring, which both routers treat as
 # fixed shapes, and gets its own wire back after routing. The router
@@ -169,7 +175,7 @@ for net, wire, special in held:
 
 for name in touched:
     net = block.findNet(name)
-    if net.getWire() is None:
+    if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1:
         fail(f"net {name} was not routed")
 violations = 0
 if os.path.isfile(drc_report):
@@ -187,6 +193,8 @@ layers_used = set()
 routed_boxes = []
 for name in touched:
     wire = block.findNet(name).getWire()
+    if wire is None:
+        continue
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
