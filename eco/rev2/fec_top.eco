@@ -26,3 +26,10 @@ spare_004_nor0        Y    eco_rev2_rdata_8
 # the RDATA registers take the new bits
 u_regs/s_axil_rdata\[9\]$_DFFE_PN0P_  D  eco_rev2_rdata_9
 u_regs/s_axil_rdata\[8\]$_DFFE_PN0P_  D  eco_rev2_rdata_8
+
+# Released wiring on Metal2 over the output pins of spare_005_nand0,
+# spare_005_inv0 and spare_005_nor0 leaves them no access, so these three
+# nets are routed again with the change
+reroute               u_regs/_0610_
+reroute               drop_count\[15\]
+reroute               fanout_net_46

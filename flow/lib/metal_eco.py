@@ -51,14 +51,18 @@ say(f"{block.getName()} from {start}, {len(block.getInsts())} instances, {len(bl
 
 # Plan
 plan = []
+reroute = []
 with open(plan_path) as lines:
     for number, line in enumerate(lines, 1):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
         words = line.split()
+        if len(words) == 2 and words[0] == "reroute":
+            reroute.append((number, words[1]))
+            continue
         if len(words) != 3:
-            fail(f"{plan_path}:{number}: expected 'instance pin net', read '{line}'")
+            fail(f"{plan_path}:{number}: expected 'instance pin net' or 'reroute net', read '{line}'")
         plan.append((number, *words))
 if not plan:
     fail(f"{plan_path} holds no connection")
@@ -98,10 +102,18 @@ for number, inst_name, pin_name, net_name in plan:
         iterm.disconnect()
     iterm.connect(net)
     new_nets.add(net_name)
-touched = sorted(old_nets | new_nets)
+# Nets whose released wiring covers a pin that the plan connects are routed
+# again as well
+moved = set()
+for number, net_name in reroute:
+    net = block.findNet(net_name)
+    if net is None or net.isSpecial():
+        fail(f"{plan_path}:{number}: no signal net {net_name} to reroute")
+    moved.add(net_name)
+touched = sorted(old_nets | new_nets | moved)
 extended = new_nets - created - old_nets
 say(f"{len(plan)} connections on {len(spares_used)} spares: {len(old_nets)} nets cut, "
-    f"{len(extended)} extended, {len(created)} made, {len(touched)} to route")
+    f"{len(extended)} extended, {len(created)} made, {len(moved - old_nets - new_nets)} moved, {len(touched)} to route")
 
 for name in touched:
     net = block.findNet(name)
@@ -123,7 +135,7 @@ for name in touched:
 held = []
 shapes = 0
 for net in block.getNets():
-    if net.getName() in new_nets or net.getName() in old_nets or net.isSpecial():
+    if net.getName() in new_nets or net.getName() in old_nets or net.getName() in moved or net.isSpecial():
         continue
     net.clearGuides()
     wire = net.getWire()
@@ -236,12 +248,12 @@ for fill in list(block.getFills()):
             break
 
 # The frozen parts, counted again
-moved = [name for name, (master, location, orient) in masters.items()
+changed_cells = [name for name, (master, location, orient) in masters.items()
          if (inst := block.findInst(name)) is None or inst.getMaster().getName() != master
          or inst.getLocation() != location or inst.getOrient() != orient]
 added = len(block.getInsts()) - len(masters)
-if moved or added:
-    fail(f"cells changed: {len(moved)} moved, resized or removed, {added} added")
+if changed_cells or added:
+    fail(f"cells changed: {len(changed_cells)} moved, resized or removed, {added} added")
 
 summary = os.path.join(reports, "eco_summary.txt")
 with open(summary, "w") as out:
@@ -250,6 +262,7 @@ with open(summary, "w") as out:
     out.write(f"nets cut {len(old_nets)}: {' '.join(sorted(old_nets))}\n")
     out.write(f"nets extended {len(extended)}: {' '.join(sorted(extended))}\n")
     out.write(f"nets made {len(created)}: {' '.join(sorted(created))}\n")
+    out.write(f"nets moved {len(moved)}: {' '.join(sorted(moved))}\n")
     out.write(f"nets routed {len(touched)}\n")
     for layer in sorted(layer_length):
         out.write(f"wire {layer} {block.dbuToMicrons(layer_length[layer]):.2f} um\n")
