@@ -41,10 +41,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets that the plan cuts, extends or makes
+# the 17 nets that the plan cuts, extends, makes or moves
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 17
 
 # modes
 [[mode]]

@@ -134,6 +134,8 @@ for name in touched:
 # otherwise reroutes neighbours and clock trunks as well.
 held = []
 shapes = 0
+patches = 0
+layer_by_id = {layer.getId(): layer for layer in tech.getDB().getTech().getLayers()}
 for net in block.getNets():
     if net.getName() in new_nets or net.getName() in old_nets or net.getName() in moved or net.isSpecial():
         continue
@@ -160,10 +162,34 @@ for net in block.getNets():
                 odb.dbSBox_create(special, shape.getTechLayer(), box.xMin(), box.yMin(),
                                   box.xMax(), box.yMax(), "COREWIRE")
             shapes += 1
+    # Patches (wire opcode 14 and three operands: the box's corners against
+    # the last point) are not among the path shapes
+    layer = None
+    x = y = 0
+    since_path = 0
+    for index in range(wire.length()):
+        opcode = wire.getOpcode(index) & 0x1F
+        data = wire.getData(index)
+        since_path += 1
+        if opcode == 0:
+            layer = layer_by_id.get(data)
+            since_path = 0
+        elif opcode in (1, 2, 7, 8):
+            since_path = 99
+        elif opcode == 4:
+            x = data
+        elif opcode == 5:
+            y = data
+        elif opcode == 14:
+            if layer is None or since_path > 3:
+                fail(f"net {net.getName()}: a patch that does not follow a path's first point")
+            x1, y1, x2, y2 = data, wire.getData(index + 1), wire.getData(index + 2), wire.getData(index + 3)
+            odb.dbSBox_create(special, layer, x + x1, y + y1, x + x2, y + y2, "COREWIRE")
+            patches += 1
     wire.detach()
     net.setSpecial()
     held.append((net, wire, special))
-say(f"{len(held)} nets held as {shapes} fixed shapes")
+say(f"{len(held)} nets held as {shapes} fixed shapes and {patches} patches")
 
 # Routing on the signal layers. The router's pin access is not run again:
 # it rewrites the access points of every pin, which crashes on a database
