@@ -312,3 +312,105 @@ The three medium and two high findings were fixed in the flow and checks.
      - The stage says so and leaves the strip as built. Such top builds
        serve early views only.
      - Clock stage log of an early build.
+
+Revision 2 (E1 to E12)
+======================
+
+The plan of the metal-only change (specification, "Revision 2 as a
+metal-only change") was reviewed by a reviewer who got only the revised
+interface and the plan. The reviewer worked every gate's truth table (2,048
+cases in the partition, 16 in the strip) and found the logic right. The
+findings below are about the method, timing and coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Every new Via1 that lands on a cell's Metal1 pin, and every old Via1
+       at a cut pin, changes Metal1 where its enclosure passes the pin's
+       shape, which a frozen table of Metal2 to Metal5 and Via1 to Via4
+       fails.
+     - high
+     - Metal1 is left out of the frozen layers with its reason written in
+       the configurations and the plan. The frozen table holds TopVia1 to
+       TopMetal2, the base layers, pins and outline.
+     - Frozen check and the GDS comparison (``make rev2-compare``).
+   * - E2
+     - The stage reroutes whole nets that only gain a load (``index_q``,
+       ``header_q``, ``bad_q``, ``read_go``), so every released path on
+       them changes, not only the new branches.
+     - medium
+     - None in the stage: the router keeps no part of a net's old wiring.
+       Every path is timed again by sign-off on the revised layout.
+     - Sign-off timing of the revised configurations.
+   * - E3
+     - Running the GDS fill again may change fill on frozen layers.
+     - high
+     - The fill step is deterministic and places Activ and GatPoly fill from
+       the cells alone. The comparison of the filled GDS files lists every
+       layer that differs.
+     - ``make rev2-compare``.
+   * - E4
+     - A top stage that keeps release 1.2's partition would read ID 0x02
+       but never set bit 7.
+     - medium
+     - The top's final report, GDS and sign-off read the revised
+       partition's views and GDS (``CORE_RESULTS``, the configuration's
+       macro entry).
+     - Flat timing and the gate-level simulations on both revised netlists.
+   * - E5
+     - Test patterns made for release 1.2 capture the old values of the
+       changed bits.
+     - medium
+     - The project delivers no pattern set. The changes sit on the D side of
+       mux-D scan flops, so shift is unchanged.
+     - Scan shift simulation on the revised netlists.
+   * - E6
+     - New paths from ``index_q[6]`` (six gates) and the strip's ``RDATA``
+       paths (up to 600 um of wire) are not budgeted.
+     - medium
+     - Timed by sign-off at every corner.
+     - Sign-off timing, five worst paths in the release record.
+   * - E7
+     - Long strip wires driven by size-1 spare gates can break the slew
+       limit.
+     - medium
+     - The strip's groups hold no multiplexer or AND-OR-invert, so the work
+       cannot stay in group 005. Slew is judged by sign-off.
+     - Sign-off electrical check of the revised top.
+   * - E8
+     - A net that gains loads can pass Liberty's fanout limit of 8.
+     - medium
+     - Counted: ``index_q[4]`` and ``header_q`` reach 8, every other net
+       stays below.
+     - Sign-off fanout check.
+   * - E9
+     - If the multiplexer's tie were high, the gate would be an OR.
+     - medium
+     - The plan states that every spare input is tied low and that the
+       AND-OR-invert is the 2-1 kind (``sg13g2_a21oi_1``).
+     - Equivalence check of the revised partition.
+   * - E10
+     - New Metal5 in the partition could meet top wiring over it.
+     - none
+     - The partition's abstract blocks Metal5 over its whole core.
+     - Top DRC.
+   * - E11
+     - The plan's net counts did not follow from the connection lists.
+     - low
+     - The counts are the stage's own summary of each plan.
+     - ECO summaries in the release record.
+   * - E12
+     - Equivalence proves the netlist against the patched RTL, not against
+       the interface.
+     - low
+     - The patched bench checks bit 7 of beat 1 on every packet, a good
+       packet with bit 7 set, a corrected packet, a cut at beat 1, and the
+       ID revision.
+     - Bench on the patched RTL and on both final netlists.

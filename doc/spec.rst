@@ -734,22 +734,32 @@ changes net. A spare input leaves its group's tie net, and a released cell's
 input moves from its old net to a new one (in the partition the two loads of
 ``u_ts_out/_0881_``, in the strip the two ``RDATA`` register inputs).
 
-================================  =========================  ==========================
-nets                              partition                  strip
-================================  =========================  ==========================
-cut (a pin leaves them)           7 (6 tie nets and          4 (2 tie nets, ``_0066_``,
-                                  ``_0881_``)                ``_0067_``)
-extended (a spare input joins)    10 (``index_q`` but bit    2 (``_0103_``, ``_0242_``)
-                                  6, ``_0941_``,
-                                  ``header_q``, ``bad_q``)
-made                              10                         6
-routed                            27                         12
-================================  =========================  ==========================
+=====================================  ==============================  ==============================
+nets                                   partition                       strip
+=====================================  ==============================  ==============================
+cut (a pin leaves them)                7 (6 tie nets, ``_0881_``)      6 (4 tie nets, ``_0066_``,
+                                                                       ``_0067_``)
+extended (only gain pins)              10 (``index_q`` but bit 6,      2 (``_0103_``, ``_0242_``)
+                                       ``_0941_``, ``header_q``,
+                                       ``bad_q``)
+made                                   10                              6
+moved (routed again, no pin change)    0                               3
+routed                                 27                              17
+=====================================  ==============================  ==============================
+
+Two of the strip's tie nets keep only their tie cell, so they lose their
+wiring and get none. In the strip, released Metal2 wiring of three nets
+(``u_regs/_0610_``, ``drop_count[15]`` and ``fanout_net_46``) covers the
+output pins of the three spares of group 005, which the router cannot reach
+otherwise. The plan names them with ``reroute``, and they are routed again
+with the change. Every spare input that the plan does not name stays on its
+group's tie net, which is a tie-low cell, so the multiplexers' data input 1
+reads 0. The AND-OR-invert spares are ``sg13g2_a21oi_1``, the 2-1 kind.
 
 The stage (``flow/lib/metal_eco.py``, ``make core-rev2`` and ``make
 top-rev2``) starts from the level's release 1.2 database, makes the
 connections, and deletes the wiring of every net in the table. Every other net
-is held as fixed wiring while both routers run, so that the detailed router
+is held as fixed wiring, its patches included, while both routers run, so that the detailed router
 routes only those nets and moves no neighbour or clock trunk, and gets its own
 wiring back afterwards. Routing is on Metal2 to Metal5. The new wiring
 therefore changes Metal2 to Metal5 and Via1 to Via4. Metal1 changes only
