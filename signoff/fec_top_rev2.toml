@@ -133,6 +133,7 @@ name = "fec_core"
 lef = "build/flow/fec_core/results/ihp-sg13g2/fec_core/rev2/fec_core.lef"
 gds = "build/flow/fec_core/results/ihp-sg13g2/fec_core/rev2/6_fill.gds"
 lib = { slow = "build/flow/fec_core/results/ihp-sg13g2/fec_core/rev2/fec_core_slow.lib", fast = "build/flow/fec_core/results/ihp-sg13g2/fec_core/rev2/fec_core_fast.lib", typical = "build/flow/fec_core/results/ihp-sg13g2/fec_core/rev2/fec_core_typ.lib" }
+report = "build/signoff/fec_core_rev2/report.json"
 
 # SRAMs inside the partition
 [[macro]]
