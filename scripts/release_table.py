@@ -95,11 +95,11 @@ def counts(path):
     return found
 
 
-def column(build, count_file):
+def column(build, count_file, configs):
     rows = {}
-    for level in LEVELS:
-        data = report(build, level)
-        path = f"{build}/signoff/{level}/report.json"
+    for level, config in zip(LEVELS, configs):
+        data = report(build, config)
+        path = f"{build}/signoff/{config}/report.json"
         rows[f"verdict, {level}"] = data.get("verdict") or fail(f"{path}: no verdict")
         rows[f"setup, {level}, slow (ns)"] = f"{figure(data, 'setup_slack_ns', path):+.3f}"
         rows[f"hold, {level}, worst corner (ns)"] = f"{figure(data, 'hold_slack_ns', path):+.3f}"
@@ -177,15 +177,22 @@ def main():
     parser.add_argument("--new-name", default="new")
     parser.add_argument("--old-counts", help="scripts/buffer_counts.tcl's output on the old final partition")
     parser.add_argument("--new-counts", help="the same on the new one")
+    parser.add_argument("--old-configs", default=",".join(LEVELS),
+                        help="the sign-off configurations of the old build, partition first")
+    parser.add_argument("--new-configs", default=",".join(LEVELS), help="the same for the new build")
     args = parser.parse_args()
-    new = column(args.new, args.new_counts)
+    old_configs = args.old_configs.split(",")
+    new_configs = args.new_configs.split(",")
+    if len(old_configs) != len(LEVELS) or len(new_configs) != len(LEVELS):
+        fail("--old-configs and --new-configs name one configuration for each level")
+    new = column(args.new, args.new_counts, new_configs)
     if args.old_figures:
         old = old_figures(args.old_figures)
         missing = [key for key in new if key not in old]
         if missing:
             fail(f"{args.old_figures}: no row for {', '.join(missing)}")
     else:
-        old = column(args.old, args.old_counts)
+        old = column(args.old, args.old_counts, old_configs)
     print(table([args.old_name, args.new_name], [old, new]))
 
 
