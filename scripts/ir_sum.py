@@ -50,8 +50,10 @@ def read_drops(folder, level):
         raise InputError(f"cannot read {path}: {error}")
     if not isinstance(report, dict):
         raise InputError(f"{path} is not a signoff report")
-    if report.get("name") != level:
-        raise InputError(f"{path} is the run of {report.get('name')!r}, not {level}")
+    # a revision's configuration (fec_core_rev2) judges the same level
+    name = report.get("name")
+    if not isinstance(name, str) or not (name == level or name.startswith(level + "_rev")):
+        raise InputError(f"{path} is the run of {name!r}, not {level}")
 
     check = report.get("checks", {}).get("ir")
     if not isinstance(check, dict):
