@@ -644,7 +644,11 @@ The spares are 1 to 2% of each level's standard-cell area and count in
 utilization. ``make spares-check`` lists the groups by kind and place, gives
 the nearest spare of each kind for a point of the layout, and fails when a
 group is incomplete, a spare input is not tied within its group, or a
-standard cell lies more than 150 um from every group.
+standard cell lies more than 150 um from every group. After a metal-only
+change, ``SPARES_USED`` names the spares that it used (the ECO stage writes
+the list). Those are listed and must drive a net from at least one signal
+input, the tie and open-output items judge the rest, and a group counts and
+covers while it keeps an unused spare.
 
 Revision 2 as a metal-only change
 ---------------------------------

@@ -68,4 +68,8 @@ run    what                                  stage         setup WNS    setup TN
        step passed; both levels PASS;        sign-off                                sign-off                   levels,     delay cells; control-net slew
        make release at 6457e87               partition                               partition                  extra       0.337 ns at most; 52.7% over
                                                                                                                 rules       both levels
+025    make signoff at 2aac740; revision     GDS           +0.732 ns    0            +0.054 ns      0           0, both     release 1.2 cells; 10 + 6
+       2 as a metal-only ECO; both levels    sign-off                                sign-off                   levels,     spares used; 27 + 17 nets
+       PASS; ir-sum failed (name guard);     partition                               partition                  extra       routed; no base layer
+       make release PASS at fbbe965                                                                             rules       changed
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================

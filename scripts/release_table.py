@@ -95,7 +95,7 @@ def counts(path):
     return found
 
 
-def column(build, count_file, configs):
+def column(build, count_file, configs, ir_log=None):
     rows = {}
     for level, config in zip(LEVELS, configs):
         data = report(build, config)
@@ -118,7 +118,11 @@ def column(build, count_file, configs):
         verdict = step_line(build, "signoff-flat", rf"^(FLAT TIMING (?:PASS|FAIL) \({corner}\).*)$")
         slack = re.search(rf"worst {check} slack (-?[\d.]+) ns", verdict)
         rows[f"flat {check}, {corner} (ns)"] = f"{float(slack.group(1)):+.3f}" if slack else verdict
-    rows["IR drop over both levels (%)"] = step_line(build, "ir-sum", r"IR SUM PASS: worst \S+ at ([\d.]+)% of")
+    if ir_log:
+        found = re.findall(r"IR SUM PASS: worst \S+ at ([\d.]+)% of", Path(ir_log).read_text())
+        rows["IR drop over both levels (%)"] = found[-1] if found else fail(f"{ir_log}: no IR SUM PASS line")
+    else:
+        rows["IR drop over both levels (%)"] = step_line(build, "ir-sum", r"IR SUM PASS: worst \S+ at ([\d.]+)% of")
     steps = times(build)
     for step, (status, start, seconds) in steps.items():
         rows[f"step {step} (min)"] = f"{seconds / 60:.1f}" + ("" if status == 0 else f" (exit {status})")
@@ -180,12 +184,13 @@ def main():
     parser.add_argument("--old-configs", default=",".join(LEVELS),
                         help="the sign-off configurations of the old build, partition first")
     parser.add_argument("--new-configs", default=",".join(LEVELS), help="the same for the new build")
+    parser.add_argument("--new-ir-log", help="an IR sum log of the new build that stands in for its step's log")
     args = parser.parse_args()
     old_configs = args.old_configs.split(",")
     new_configs = args.new_configs.split(",")
     if len(old_configs) != len(LEVELS) or len(new_configs) != len(LEVELS):
         fail("--old-configs and --new-configs name one configuration for each level")
-    new = column(args.new, args.new_counts, new_configs)
+    new = column(args.new, args.new_counts, new_configs, args.new_ir_log)
     if args.old_figures:
         old = old_figures(args.old_figures)
         missing = [key for key in new if key not in old]
