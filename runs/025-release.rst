@@ -247,6 +247,13 @@ commit: ``IR SUM PASS: worst VSS at 0.5271% of 1.6% summed``. Its failing
 twin (``make ir-sum-bad``) still failed every planted case. Every other
 step passed.
 
+CI
+==
+
+A local ``.ci/run`` with an empty HOME passed at commit 6881c7e in 11
+minutes 36 seconds, with the revised design's bench at both levels
+(``signoff run --only lock,design,bench``) and the patched model's 23 tests.
+
 Not run or still open
 =====================
 
