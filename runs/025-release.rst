@@ -200,8 +200,12 @@ in release 1.2, read in OpenROAD on sign-off's extraction of the revised
 partition. The five worst setup and hold paths of each level and mode are in
 ``runs/025-paths.txt``; none passes through the change at either level.
 The top's worst hold went from +0.076 to +0.067 ns, on the strip's
-``irq_clear`` registers, which the change does not touch. Its cause was not
-analysed; the rerouted neighbours' coupling is a likely one.
+``irq_clear`` registers, which the change does not touch. In the two
+sign-off reports the load on the ``clk`` input net rose from 98.7 to
+108.7 fF, which delays the capturing clock by 10 ps, while the partition's
+clock pin stays at 86.8 fF in both views. The added load is the coupling of
+the new strip wiring to that net; the wire that runs beside it was not
+singled out.
 
 The partition's hold slack (+0.054 ns), port skew (0.277 ns), delay cells
 (362) and control nets (``scan_en`` 8 deep at 0.328 ns, no delay cell,
@@ -268,8 +272,9 @@ Not run or still open
   enclosure lies inside the pin.
 - Nets that only gain a load are rerouted whole (design review E2), not
   extended.
-- The top's hold slack fell by 9 ps on paths the change does not touch, and
-  the cause was not analysed.
+- The top's hold slack fell by 9 ps on paths the change does not touch,
+  through 10 fF of coupling from the new strip wiring onto the ``clk``
+  input net. Keeping the new wires off that net was not tried.
 - The project has no ATPG pattern set (design review E5); the scan shift
   simulation ran on the revised netlists.
 - Carried over from release 1.2: the partition's ``scan_en`` tree at the
