@@ -765,7 +765,15 @@ top-rev2``) starts from the level's release 1.2 database, makes the
 connections, and deletes the wiring of every net in the table. Every other net
 is held as fixed wiring, its patches included, while both routers run, so that the detailed router
 routes only those nets and moves no neighbour or clock trunk, and gets its own
-wiring back afterwards. Routing is on Metal2 to Metal5. The new wiring
+wiring back afterwards. New wiring keeps 2 um clear, on their own layer, of
+the wires longer than 10 um of the nets that a plan names with ``clear``: the
+strip's plan names the ``clk`` and ``aclk`` input nets, since a new net that
+runs along such a trunk couples onto the clock's edge. In the stage's first
+version (run 025), 260 um of ``eco_rev2_id_read`` ran on Metal5 on the second
+track beside the ``clk`` input trunk, added 6 fF to that net at fast and took
+9 ps of hold from strip register paths that the change does not touch. The
+partition's plan names no net, as its timing did not move. Routing is on
+Metal2 to Metal5. The new wiring
 therefore changes Metal2 to Metal5 and Via1 to Via4. Metal1 changes only
 where a new Via1 lands on a cell's Metal1 pin, whose bottom enclosure is drawn
 in Metal1, and where a cut pin's old Via1 goes. No connection to be cut is

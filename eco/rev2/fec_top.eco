@@ -33,3 +33,10 @@ u_regs/s_axil_rdata\[8\]$_DFFE_PN0P_  D  eco_rev2_rdata_8
 reroute               u_regs/_0610_
 reroute               drop_count\[15\]
 reroute               fanout_net_46
+
+# New wiring keeps 2 um clear of the clock input nets' long wires: in the
+# stage's first version, 260 um of eco_rev2_id_read ran on Metal5 on the
+# second track beside the clk input trunk, added 6 fF to that net and took
+# 9 ps of hold at fast from register paths that the change does not touch
+clear                 clk
+clear                 aclk

@@ -3,7 +3,9 @@
 #
 # Run as: openroad -python -exit -threads N flow/lib/metal_eco.py, with
 #   ECO_START    the released database (6_final.odb)
-#   ECO_PLAN     the plan: "instance pin net" lines, '#' comments
+#   ECO_PLAN     the plan: "instance pin net" lines, "reroute net" for a net
+#                routed again with no pin change, "clear net" for a net that
+#                new wiring keeps clear of, '#' comments
 #   ECO_OUT      the database written (6_1_fill.odb of the revision's variant)
 #   ECO_REPORTS  folder for the router's DRC report and the change summary
 import os
@@ -52,6 +54,7 @@ say(f"{block.getName()} from {start}, {len(block.getInsts())} instances, {len(bl
 # Plan
 plan = []
 reroute = []
+clear_lines = []
 with open(plan_path) as lines:
     for number, line in enumerate(lines, 1):
         line = line.split("#", 1)[0].strip()
@@ -61,8 +64,11 @@ with open(plan_path) as lines:
         if len(words) == 2 and words[0] == "reroute":
             reroute.append((number, words[1]))
             continue
+        if len(words) == 2 and words[0] == "clear":
+            clear_lines.append((number, words[1]))
+            continue
         if len(words) != 3:
-            fail(f"{plan_path}:{number}: expected 'instance pin net' or 'reroute net', read '{line}'")
+            fail(f"{plan_path}:{number}: expected 'instance pin net', 'reroute net' or 'clear net', read '{line}'")
         plan.append((number, *words))
 if not plan:
     fail(f"{plan_path} holds no connection")
@@ -110,7 +116,15 @@ for number, net_name in reroute:
     if net is None or net.isSpecial():
         fail(f"{plan_path}:{number}: no signal net {net_name} to reroute")
     moved.add(net_name)
+clear = set()
+for number, net_name in clear_lines:
+    net = block.findNet(net_name)
+    if net is None or net.isSpecial() or net.getWire() is None:
+        fail(f"{plan_path}:{number}: no routed signal net {net_name} to keep clear of")
+    clear.add(net_name)
 touched = sorted(old_nets | new_nets | moved)
+if clear & set(touched):
+    fail(f"{plan_path}: nets both routed and kept clear of: {' '.join(sorted(clear & set(touched)))}")
 extended = new_nets - created - old_nets
 say(f"{len(plan)} connections on {len(spares_used)} spares: {len(old_nets)} nets cut, "
     f"{len(extended)} extended, {len(created)} made, {len(moved - old_nets - new_nets)} moved, {len(touched)} to route")
@@ -191,6 +205,27 @@ for net in block.getNets():
     held.append((net, wire, special))
 say(f"{len(held)} nets held as {shapes} fixed shapes and {patches} patches")
 
+# New wiring keeps clear of the nets that the plan names with 'clear': each
+# of their wires longer than clear_length gets an obstruction clear_halo
+# wider on every side, on its own layer, while the routers run, so that no
+# new wire runs along it and couples onto it. Short wires get none, since a
+# halo there would take the access to the pins beside them.
+keepouts = []
+clear_length = block.micronsToDbu(10.0)
+clear_halo = block.micronsToDbu(2.0)
+for net, wire, special in held:
+    if net.getName() not in clear:
+        continue
+    for box in special.getWires():
+        layer = box.getTechLayer()
+        if box.isVia() or layer is None or layer.getType() != "ROUTING" or layer.getRoutingLevel() < 2:
+            continue
+        if max(box.getDX(), box.getDY()) <= clear_length:
+            continue
+        keepouts.append(odb.dbObstruction_create(block, layer, box.xMin() - clear_halo, box.yMin() - clear_halo,
+                                                 box.xMax() + clear_halo, box.yMax() + clear_halo))
+say(f"{len(keepouts)} keep-outs beside the wiring of {len(clear)} nets kept clear")
+
 # Routing on the signal layers. The router's pin access is not run again:
 # it rewrites the access points of every pin, which crashes on a database
 # read from .odb, and the released access points serve.
@@ -206,6 +241,8 @@ drc_report = os.path.join(reports, "eco_drc.rpt")
 tcl(design, f"detailed_route -no_pin_access -droute_end_iter 6 -drc_report_iter_step 1 -output_drc {drc_report} -verbose 1")
 say("detailed route done")
 
+for keepout in keepouts:
+    odb.dbObstruction_destroy(keepout)
 for net, wire, special in held:
     odb.dbSWire_destroy(special)
     net.clearSpecial()
@@ -290,6 +327,7 @@ with open(summary, "w") as out:
     out.write(f"nets made {len(created)}: {' '.join(sorted(created))}\n")
     out.write(f"nets moved {len(moved)}: {' '.join(sorted(moved))}\n")
     out.write(f"nets routed {len(touched)}\n")
+    out.write(f"nets kept clear {len(clear)}: {' '.join(sorted(clear))}, {len(keepouts)} wires\n")
     for layer in sorted(layer_length):
         out.write(f"wire {layer} {block.dbuToMicrons(layer_length[layer]):.2f} um\n")
     out.write(f"layers drawn {' '.join(sorted(layers_used, key=layer_order))}\n")
