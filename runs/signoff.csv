@@ -51,11 +51,11 @@ fec_top_rev2,core_area_um2,4.21382e+06
 fec_top_rev2,die_area_um2,4.30938e+06
 fec_top_rev2,excepted_endpoints,494
 fec_top_rev2,exceptions,15
-fec_top_rev2,hold_slack_ns,0.067487
+fec_top_rev2,hold_slack_ns,0.075268
 fec_top_rev2,max_delays_ns,48.695
 fec_top_rev2,period_ns,8.695
-fec_top_rev2,power_mw,48.8355
-fec_top_rev2,setup_slack_ns,1.84816
+fec_top_rev2,power_mw,48.8368
+fec_top_rev2,setup_slack_ns,1.85173
 fec_top_rev2,synth_cells,2691
 fec_top_rev2,timed_endpoints,3273
-fec_top_rev2,wire_length_um,192125
+fec_top_rev2,wire_length_um,192124
