@@ -72,4 +72,12 @@ run    what                                  stage         setup WNS    setup TN
        2 as a metal-only ECO; both levels    sign-off                                sign-off                   levels,     spares used; 27 + 17 nets
        PASS; ir-sum failed (name guard);     partition                               partition                  extra       routed; no base layer
        make release PASS at fbbe965                                                                             rules       changed
+026    make signoff at 38c902b (run          GDS           +0.732 ns    0            +0.054 ns      0           0, both     as run 025; top hold
+       025's flow, ir-sum fix); every        sign-off                                sign-off                   levels,     +0.067 ns
+       step passed; both levels PASS         partition                               partition                  extra
+                                                                                                                rules
+027    make signoff at 047a50e; strip        GDS           +0.732 ns    0            +0.054 ns      0           0, both     release 1.2 cells; top hold
+       ECO kept clear of clk and aclk;       sign-off                                sign-off                   levels,     +0.075 ns (1.2: +0.076);
+       every step passed; make release       partition                               partition                  extra       no base layer changed
+       PASS at e3fcb68                                                                                          rules
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
