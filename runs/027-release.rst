@@ -293,6 +293,13 @@ Steps
    views-check 0 19:59 12
    rev2-compare 0 20:00 55
 
+CI
+==
+
+A local ``.ci/run`` with an empty HOME passed at commit 58cb448 in 12
+minutes 51 seconds, with the revised design's bench at both levels
+(``signoff run --only lock,design,bench``) and the patched model's tests.
+
 Not run or still open
 =====================
 
