@@ -423,13 +423,23 @@ drives the handshake, and software only sets and clears CTRL.RUN (register
    reads RUNNING (5) and the WAKE_DONE interrupt is set.
 
 In the final netlist's standby simulation, with the testbench's model of the
-board switch, RUNNING was read 336 cycles after the RUN write (run 013). Every channel then locks on its next field sync and
-discards its first 10,608 deinterleaved bytes, so the first packet of a
-channel appears about 51 segments after that field sync (interface,
-Standby).
+board switch, RUNNING was read 336 cycles after the RUN write (run 013). Every
+channel then locks on its next field sync, and its first packet follows as the
+interface's Standby section gives.
 
 A fall of ``pwr_rail_good`` at any time after the rise is a rail fault. The
-clamps are set on the next edge, the partition is stopped and reset,
+constraints allow the fall one ``clk`` period from the pin to the rail-good
+synchronizer. It passes the synchronizer's two stages, and the sequencer sets
+the clamps on the next edge. The clamps therefore close on the third ``clk``
+edge after the fall reaches the synchronizer, which is no later than the fourth
+``clk`` edge after the fall at the pin, at most 34.8 ns after it at 115 MHz. The
+clamped values reach the ``dec_*`` pins about 2 ns after that edge at the slow
+corner (1.97 ns from the sequencer's register in run 027). Until then ``dec_*``
+and the strip's status, stream and BIST registers follow the partition's
+outputs, for up to about 37 ns after the fall. The board must therefore lower
+``pwr_rail_good`` at least 40 ns before VDD_SW leaves its operating range.
+
+On the edge that sets the clamps the partition is also stopped and reset,
 ``pwr_switch_en`` drops, RAIL_FAULT is set and the sequencer returns to OFF.
 It wakes by the normal path if RUN is still set. An open packet is closed
 with one extra beat (TDATA 0, TLAST 1, TUSER 1), so the demultiplexer never
@@ -438,9 +448,10 @@ sees TVALID withdrawn.
 Standby
 =======
 
-Software enters standby by clearing CTRL.RUN. Symbol intake stops at once,
-owed decisions still leave, and the packet in transfer is finished through
-TLAST (TREADY may stall it). The clamps are then set, on the next cycle the
+Software enters standby by clearing CTRL.RUN. Symbol intake stops a few
+cycles after the write, owed decisions still leave, and the packet in transfer
+is finished through TLAST (TREADY may stall it). The interface's Standby
+section gives the edges. The clamps are then set, on the next cycle the
 partition's clock stops and its reset is asserted, and on the cycle after
 ``pwr_switch_en`` drops and the sequencer reaches OFF with SLEEP_DONE set.
 The board then switches VDD_SW off and takes ``pwr_rail_good`` low. Setting
@@ -546,10 +557,11 @@ FAIL bit      macro
 ============  ==============================================
 
 Clearing RUN during a run lets the march finish, and the datapath then goes
-to standby. A run cut by a rail fault reports FAIL on every macro. The bench
-run ``bist`` exercises all of these cases (testbench, Runs). In run 013 the
-gate-level BIST simulation of the final netlist read BIST_RESULT as
-0x0001_0000, every macro passing, 5,288 cycles after the BIST_START write.
+to standby. A run cut by a rail fault reports FAIL on every macro and sets DONE
+and BIST_DONE. The bench run ``bist`` exercises all of these cases (testbench,
+Runs). In run 013 the gate-level BIST simulation of the final netlist read
+BIST_RESULT as 0x0001_0000, every macro passing, 5,288 cycles after the
+BIST_START write.
 
 Antennas
 ========

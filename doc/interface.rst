@@ -72,8 +72,8 @@ sends all 832 symbols of every segment of a channel, including the four
 segment-sync symbols and the whole field-sync segment, in order per channel;
 channels may interleave in any pattern. Burst limit: at most one symbol a cycle
 and at most 384 symbols in any window of 1,024 cycles, over all channels. The
-sustained rate is 43.0 Msym/s (10.76 Msym/s per channel, one symbol per 2.67
-cycles overall).
+sustained rate is 43.0 Msym/s over all channels, one symbol per 2.67 cycles.
+One channel may take any share of the 43.0 Msym/s.
 
 Tentative decisions
 -------------------
@@ -119,9 +119,14 @@ A 32-bit AXI4-Lite slave with an 8-bit byte address; only aligned word accesses
 are meaningful (address bits 1:0 are ignored). Write address and write data may
 arrive in either order or together; the slave takes one write at a time and
 answers each with one B beat. Reads are taken one at a time. A write and a read
-that are both pending in the same cycle are served write first. ``WSTRB`` is
-honoured per byte. Every response is OKAY (``2'b00``); an unmapped address reads
-0 and ignores writes. Registers are reachable in every state, standby included.
+that are both pending in the same cycle are served write first, except that a
+counter read pending with a write that sets CLEAR returns the count from before
+the clear. The counters clear on the second ``clk`` edge after the write is
+made, which is the edge that samples such a read, so this applies to a read
+whose address is taken on the ``aclk`` edge that completes the CLEAR write or on
+the next one. ``WSTRB`` is honoured per byte. Every response is OKAY
+(``2'b00``); an unmapped address reads 0 and ignores writes. Registers are
+reachable in every state, standby included.
 
 Registers
 =========
@@ -136,31 +141,38 @@ address    name             access  fields
 0x10       IRQ_ENABLE       RW      [5:0], one enable for each IRQ_STATUS bit
 0x14       BIST_RESULT      RO      [10:0] FAIL per macro of the last run, [16] DONE (a run has finished since ``rst_n``)
 0x20+4c    CW_COUNT[c]      RO      [31:0] codewords of channel ``c`` decoded (wraps)
-0x30+4c    ERR_COUNT[c]     RO      [15:0] bytes corrected, [31:16] uncorrectable codewords (both saturate)
+0x30+4c    ERR_COUNT[c]     RO      [15:0] bytes corrected in the 207-byte codeword, parity included, [31:16] uncorrectable codewords (both saturate)
 0x40       DROP_COUNT       RO      [15:0] codewords dropped for overflow, all channels (saturates)
 =========  ===============  ======  ==============================================================
 
+Bits not listed read 0 and ignore writes. Reset values are 0 except ID.
+
 PWR_STATE: 0 OFF, 1 POWER_UP, 2 SETTLE, 3 RESET, 4 RELEASE, 5 RUNNING, 6 DRAIN,
 7 BIST. ``irq`` is high while any IRQ_STATUS bit and its enable are both set. An
-event and a W1C clear of the same bit in the same cycle leave the bit set. CLEAR
-and a counter increment in the same cycle leave the counter at 0. Reset values
-are 0 except ID.
+event and a W1C clear of the same bit in the same cycle leave the bit set.
+SLEEP_DONE is set when the sequencer reaches OFF through DRAIN, also after RUN
+is cleared in SETTLE, RESET or RELEASE or during a BIST run. It is not set when
+RUN is cleared in POWER_UP, nor on a rail fault.
+
+A codeword is counted when it is decoded, also if standby, a BIST run or a fault
+then discards its packet. CLEAR and a counter increment in the same cycle leave
+the counter at 0.
 
 BIST_START is taken only in RUNNING with no run in progress; otherwise it is
 ignored. PWR_STATE reads BIST for the whole run, and BIST_BUSY is set from one
-cycle later. Symbol intake stops at once, owed decisions still leave, and the
-packet in transfer is finished through TLAST before the march starts. No packet
-is sent during the run. After the march the partition is reset as in a wake, so
-codewords that were waiting are discarded, and every channel relocks and
-discards its first 10,608 deinterleaved bytes as after standby. BIST_RESULT and
-BIST_DONE are updated on the ``clk`` edge on which BIST_BUSY clears, one cycle
-after PWR_STATE has left BIST, and WAKE_DONE is not set. Codeword events from
-the first march element to the end of the run change neither the counters nor
-UNCORRECTABLE and OVERFLOW. A run that a rail fault interrupts, at any step,
-reports FAIL for every macro. Clearing RUN during a run lets the march finish,
-and the datapath then goes from the partition reset straight to standby. A write
-that clears RUN and sets BIST_START in RUNNING runs the BIST first and then goes
-to standby.
+cycle later. Before the march starts, symbol intake stops and the packet in
+transfer is finished as for a RUN clear (Standby), and owed decisions still
+leave. No packet is sent during the run. After the march the partition is reset
+as in a wake, so codewords that were waiting are discarded, and every channel
+relocks and discards its first 10,608 deinterleaved bytes as after standby.
+BIST_RESULT and BIST_DONE are updated on the ``clk`` edge on which BIST_BUSY
+clears, one cycle after PWR_STATE has left BIST, and WAKE_DONE is not set.
+Codeword events from the first march element to the end of the run change
+neither the counters nor UNCORRECTABLE and OVERFLOW. A run that a rail fault
+interrupts, at any step, reports FAIL for every macro and sets DONE and
+BIST_DONE. Clearing RUN during a run lets the march finish, and the datapath
+then goes from the partition reset straight to standby. A write that clears RUN
+and sets BIST_START in RUNNING runs the BIST first and then goes to standby.
 
 CTRL and IRQ_ENABLE are in the ``aclk`` domain. STATUS, IRQ_STATUS, BIST_RESULT
 and the counters are kept in the ``clk`` domain of the strip and read through
@@ -193,14 +205,25 @@ the first cycle of RUNNING is decoded.
 Standby
 =======
 
-Clearing CTRL.RUN stops symbol intake at once. Owed decisions still leave; the
-packet in transfer is finished through TLAST; everything else held in the
+Clearing CTRL.RUN stops symbol intake. Symbols sampled on the first three
+``clk`` edges after the ``aclk`` edge that takes the write (the later of its
+address and data) are still taken, and intake stops from the fourth. A write
+that sets BIST_START stops intake the same way. Owed decisions still leave.
+
+The packet in transfer, if any, is the one that the output has begun before the
+edge on which intake stops, and it is finished through TLAST. Its first beat
+reaches ``m_axis`` at most six ``clk`` cycles after that edge, later only if
+TREADY is low in between. No other packet starts. Everything else held in the
 datapath (bytes in the deinterleavers, codewords waiting or being decoded) is
-discarded. Setting RUN again wakes the datapath as the design specification's
-sequencer states describe; every channel relocks and discards its first 10,608
-deinterleaved bytes, so the first packet of a channel appears about 51 segments
-after its first field sync. While in standby, ``dec_*`` and ``m_axis_*`` are held
-low by the clamps and the strip, and registers keep their values.
+discarded.
+
+Setting RUN again wakes the datapath as the design specification's sequencer
+states describe. Every channel relocks and discards its first 10,608
+deinterleaved bytes, so the first packet of a channel appears about 54 segments
+after its first field sync (the field-sync segment, 51.2 segments of discarded
+bytes, the first codeword and the traceback). While in standby, ``dec_*`` and
+``m_axis_*`` are held low by the clamps and the strip, and registers keep their
+values.
 
 Partition boundary (fec_core)
 =============================

@@ -22,9 +22,7 @@ channels were planned for about 33,000 cells, and three were acceptable if the
 trial synthesis ran over. The first synthesis gave 44,318 cells with four
 channels (41,193 in the partition, 3,125 in the strip) and about 39,100 with
 three (36,068 in the partition), so the design is built with three channels and
-nine SRAMs. The block still sustains 43.0 Msym/s over all channels, so each of
-the three channels may run at up to 14.3 Msym/s, a third above the ATSC symbol
-rate of 10.76 Msym/s.
+nine SRAMs. The block still sustains 43.0 Msym/s over all channels.
 
 The design is built to the published standard (ATSC A/53 Part 2) rather than to
 the 1994 prototype described in "The Grand Alliance HDTV System" (1994): 828 data
@@ -214,8 +212,12 @@ Output order and overflow
 -------------------------
 
 Codewords are decoded and sent in the order in which they were completed, over
-all channels. Packets never interleave on ``m_axis``: a packet's 188 beats go out
-back to back apart from TREADY stalls.
+all channels. A codeword is complete once the batch of four 12-byte groups
+(48 bytes) that holds its last byte has left byte reassembly. The traceback
+delivers that batch only after the channel's next 192 data symbols, so a
+channel that pauses keeps its last codeword until its own symbols resume.
+Packets never interleave on ``m_axis``: a packet's 188 beats go out back to
+back apart from TREADY stalls.
 
 The codeword buffer holds nine codeword slots. Three are always being filled
 (one per channel) and one is being sent, so five complete codewords can wait. At
@@ -223,14 +225,13 @@ The codeword buffer holds nine codeword slots. Three are always being filled
 codeword, so a new codeword is ready every 207 x 4 x 2.67 = 2,215 cycles
 whatever the channel count, and a packet needs 188 cycles of TREADY high. We
 carry without loss any TREADY pattern that is high for at least 188 cycles in
-every window of 2,215 cycles, averaged over any 20 consecutive windows (the five
-spare slots absorb the difference), with single stalls of up to 64 cycles as the
-demultiplexer's specification allows. A
-demultiplexer that stalls longer on average fills the buffer. When a channel
-completes a codeword and no slot is free, that codeword is dropped whole: its
-channel's derandomizer is still advanced past it, packets already queued are
-kept intact, the drop counter and the sticky overflow interrupt are set. The
-dropped codeword's packet simply never appears on ``m_axis``.
+every window of 2,215 cycles, with single stalls of up to 64 cycles as the
+demultiplexer's specification allows. A demultiplexer that takes packets more
+slowly fills the buffer. When a channel completes a codeword and no slot is
+free, that codeword is dropped whole: its channel's derandomizer is still
+advanced past it, packets already queued are kept intact, the drop counter and
+the sticky overflow interrupt are set. The dropped codeword's packet simply
+never appears on ``m_axis``.
 
 Pipeline and units
 ==================
@@ -326,10 +327,11 @@ packet 0 of a field and advanced by 187 steps in one cycle at every completed
 codeword of the channel, dropped ones included, and the start state travels with
 the codeword through the queue, so a drop never disturbs queued packets. Because the packet
 data waits in ``u_cw``, a 64-cycle TREADY stall needs no more buffering than the
-read pipeline. The strip's output register (``u_axis_out``) is always-on: it
-holds a pending beat through a supply fault and closes an open packet with one
-extra beat (TDATA 0, TLAST 1, TUSER 1, the open packet's TID), so the
-demultiplexer never sees TVALID withdrawn or a packet without TLAST.
+read pipeline. The strip's output register (``u_axis_out``) is always-on. On a
+supply fault it delivers the up to two beats that it holds and then closes the
+open packet with one extra beat (TDATA 0, TLAST 1, TUSER 1, the open packet's
+TID), so the demultiplexer never sees TVALID withdrawn or a packet without
+TLAST.
 
 Unit sizes
 ----------
@@ -481,18 +483,24 @@ document) decides where it goes.
 #. RESET. The partition clock runs for 16 cycles with the partition reset
    asserted, then the reset is released.
 #. RELEASE. Four cycles later the clamps are released and symbols are accepted.
+   The first symbol taken is the one sampled 279 ``clk`` edges after the first
+   edge that samples ``pwr_rail_good`` high. That is one edge for the
+   synchronizer's second stage, one for the sequencer's step out of POWER_UP,
+   256 settle cycles, 16 reset cycles, four release cycles and one edge for the
+   symbol port register.
 #. RUNNING.
 #. DRAIN, entered from RUNNING when ``CTRL.RUN`` is cleared. Symbols are refused
-   at once. After at least 5 cycles, so that every owed decision has left, and
+   from the next edge, and ``drain_req`` is raised, so ``ts_out`` starts no other
+   packet. After at least 5 cycles, so that every owed decision has left, and
    once ``ts_out`` has finished the packet in transfer through TLAST (TREADY may
    stall it) and ``u_axis_out`` has delivered that last beat, the clamps are set.
    On the next cycle the partition clock is gated and its reset asserted, and on
    the cycle after ``pwr_switch_en`` drops and the sequencer is in OFF. Data still
    in the deinterleavers and the codeword buffer is discarded: after the wake
    every channel relocks and discards again.
-#. BIST, entered from RUNNING on ``CTRL.BIST_START``. Symbols are refused at
-   once, ``drain_req`` is raised, and the sequencer waits for the same condition
-   as DRAIN. Instead of setting the clamps it then starts the march,
+#. BIST, entered from RUNNING on ``CTRL.BIST_START``. Symbols are refused from
+   the next edge, ``drain_req`` is raised, and the sequencer waits for the same
+   condition as DRAIN. Instead of setting the clamps it then starts the march,
    which raises ``bist_mode`` on the next edge. Once every element has finished,
    ``mbist_ctrl`` drops ``bist_mode``. The clamps are set 9 cycles later, when
    every collar has left BIST, and on the next cycle the partition reset is
