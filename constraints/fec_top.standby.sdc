@@ -14,8 +14,10 @@ set_case_analysis 0 [get_ports scan_en] ;# functional: no scan shift
 
 # VDD_SW is off: the sequencer holds every clamp set and stops the partition
 # clock, so only the strip is timed. The values stand on the leaf pins that
-# clamp_en_q and core_clk_en_q of u_pwr drive: clamp_n (0) on the clamp_lo
-# gates, clamp (1) on the clamp_hi gate, and the clock gate's enable (0).
+# clamp_en_q, dec_open_q and core_clk_en_q of u_pwr drive: the enables (0) of
+# the clamp_lo gates, clamp_n from clamp_en_q and dec_clamp_n from dec_open_q
+# on the decisions' gates, clamp (1) on the clamp_hi gate, and the clock
+# gate's enable (0).
 set_case_analysis 0 [get_pins {g_clamp[*].u_clamp/u_cell/B}] ;# clamp_lo gates holding 0
 set_case_analysis 1 [get_pins u_out_idle_clamp/u_cell/B] ;# clamp_hi gate holding out_idle at 1
 set_case_analysis 0 [get_pins u_core_cg/u_cell/GATE] ;# partition clock stopped

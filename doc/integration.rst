@@ -468,7 +468,11 @@ In standby the chip sees the following:
 The library has no isolation cells, so each of the partition's outputs
 passes through a clamp built from one standard gate in the strip (57 clamps,
 56 holding 0 and one holding ``out_idle`` at 1). The UPF describes these
-instances as isolation, and no tool is meant to insert cells for them.
+instances as isolation, and no tool is meant to insert cells for them. It
+has three strategies, one for each enable net: ``clamp_low`` (46 clamps on
+``clamp_n``), ``clamp_low_dec`` (the ten clamps of ``dec_*`` on
+``dec_clamp_n``, a copy of the enable kept by the west ports) and
+``clamp_high`` (``out_idle`` on ``clamp``).
 
 The final netlists' standby simulation of run 013 drove the switched domain
 unknown (52,506 nets, 8,539 flops and latches and 9 SRAMs) through three
@@ -682,7 +686,9 @@ its reason. The read-back gives 44 verdicts:
   supply pin is compared with the rail that the UPF gives its domain. The
   partition's VDD must be on VDD_SW and its VSS on VSS, and every cell of the
   strip must be on VDD and VSS. Each output of the partition must drive a
-  clamp of its isolation strategy, powered from that strategy's supplies.
+  clamp of its isolation strategy, powered from that strategy's supplies
+  and enabled by that strategy's isolation signal, traced back through any
+  buffers on the enable net.
 - The UPF must equal ``upf/fec_top.upf`` and is read by OpenROAD's
   ``read_upf``.
 
@@ -707,6 +713,7 @@ construct                                          OpenROAD       stands in
 ``-isolation_ground_net``, ``-elements``
 =================================================  =============  ==========================================
 
-Without ``-elements``, OpenROAD takes ``clamp_high`` to cover every output of
-PD_SW, not ``out_idle`` alone. The clamp check applies the strategy as the
-UPF states it.
+Without ``-elements``, OpenROAD takes ``clamp_high`` and ``clamp_low_dec``
+to cover every output of PD_SW, not ``out_idle`` and ``dec_*`` alone. The
+clamp check applies each strategy as the UPF states it, an output named in
+``-elements`` before ``-applies_to outputs``.

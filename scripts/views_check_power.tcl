@@ -226,11 +226,32 @@ verdict [expr {[llength [dict get $checked strip]] && ![llength [dict get $wrong
 [llength [dict get $pins strip]] supply pins on [dict get $domains $scope power] and [dict get $domains $scope ground],\
 wrong {[lrange [dict get $wrong strip] 0 4]}, unconnected {[lrange [dict get $unconnected strip] 0 4]}"
 
+# The net that drives a clamp's enable, found back through buffers, since
+# the enable's loads may hang on a buffer tree
+proc enable_source {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver $iterm }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} break
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { set input $iterm }
+        }
+        if {$input eq ""} break
+        set net [$input getNet]
+    }
+    expr {$net eq "NULL" ? "" : [string map {\\/ /} [$net getName]]}
+}
+
 # Clamps: each output of the switched domain's instances feeds a cell of its
-# strategy, and that cell runs on the strategy's supplies
+# strategy, enabled by the strategy's isolation signal, and that cell runs on
+# the strategy's supplies
 set clamps {}
 set bare {}
 set astray {}
+set misled {}
 dict for {domain settings} $domains {
     if {$domain eq $scope} continue
     foreach element [dict get $settings elements] {
@@ -242,7 +263,8 @@ dict for {domain settings} $domains {
             set strategy ""
             dict for {name options} $strategies {
                 if {[dict get $options -domain] ne $domain} continue
-                if {[dict exists $options -elements] && $pin in [dict get $options -elements]} { set strategy $name; break }
+                if {[dict exists $options -elements] && ($pin in [dict get $options -elements] ||
+                    [regsub {\[\d+\]$} $pin {}] in [dict get $options -elements])} { set strategy $name; break }
                 if {[dict exists $options -applies_to] && [dict get $options -applies_to] in {outputs both}} { set strategy $name }
             }
             set net [$iterm getNet]
@@ -255,8 +277,15 @@ dict for {domain settings} $domains {
             }
             if {![llength $found]} { lappend bare $pin; continue }
             foreach clamp $found {
-                set clamp_name [string map {\\/ /} [$clamp getName]]
+                set clamp_name [string map {\\/ / \\[ [ \\] ]} [$clamp getName]]
                 dict lappend clamps $strategy $clamp_name
+                set signal [dict get $strategies $strategy -isolation_signal]
+                foreach iterm [$clamp getITerms] {
+                    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+                    if {[$iterm getNet] eq $net} continue
+                    set enable [enable_source [$iterm getNet]]
+                    if {$enable ne $signal} { lappend misled "$clamp_name/[[$iterm getMTerm] getName] on '$enable', not $signal" }
+                }
                 foreach iterm [$clamp getITerms] {
                     set type [[$iterm getMTerm] getSigType]
                     if {$type ni {POWER GROUND}} continue
@@ -267,9 +296,11 @@ dict for {domain settings} $domains {
         }
     }
 }
-verdict [expr {[dict size $clamps] && ![llength $bare] && ![llength $astray]}] "$netlist_view clamps" \
+verdict [expr {[dict size $clamps] && ![llength $bare] && ![llength $astray] && ![llength $misled]}] "$netlist_view clamps" \
     "[join [lmap {strategy names} $clamps { expr {"[llength $names] of $strategy on\
-[dict get $strategies $strategy -isolation_power_net] and [dict get $strategies $strategy -isolation_ground_net]"} }] {, }],\
-outputs without a clamp {[lrange $bare 0 4]}, off their supplies {[lrange $astray 0 4]}"
+[dict get $strategies $strategy -isolation_power_net] and [dict get $strategies $strategy -isolation_ground_net]\
+enabled by [dict get $strategies $strategy -isolation_signal]"} }] {, }],\
+outputs without a clamp {[lrange $bare 0 4]}, off their supplies {[lrange $astray 0 4]},\
+[llength $misled] enabled by another signal {[lrange $misled 0 4]}"
 puts "views: power check done, [expr {$failed ? "failed" : "passed"}]"
 if {$failed} { exit 1 }

@@ -40,14 +40,22 @@ add_pst_state standby -pst fec_states -state {on off on}
 # Clamps. The library has no isolation cells, so every output of u_core goes
 # through a clamp built from one standard gate in the strip, already in the
 # RTL: clamp_lo (sg13g2_and2_1, g_clamp[*].u_clamp) holds an output at 0 while
-# clamp_n from u_pwr is low, and clamp_hi (sg13g2_or2_1, u_out_idle_clamp)
-# holds out_idle at 1 while clamp is high. The strategies below describe those
-# instances; no tool is meant to insert cells for them.
+# its enable is low, and clamp_hi (sg13g2_or2_1, u_out_idle_clamp) holds
+# out_idle at 1 while clamp is high. The decisions' clamps take dec_clamp_n
+# from u_pwr, the other clamp_lo gates clamp_n. The strategies below describe
+# those instances; no tool is meant to insert cells for them.
 set_isolation clamp_low -domain PD_SW \
   -applies_to outputs \
   -isolation_power_net VDD -isolation_ground_net VSS \
   -clamp_value 0 \
   -isolation_signal clamp_n -isolation_sense low \
+  -location parent
+
+set_isolation clamp_low_dec -domain PD_SW \
+  -elements {u_core/dec_valid u_core/dec_chan u_core/dec_phase u_core/dec_symbol} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 \
+  -isolation_signal dec_clamp_n -isolation_sense low \
   -location parent
 
 set_isolation clamp_high -domain PD_SW \
@@ -58,6 +66,7 @@ set_isolation clamp_high -domain PD_SW \
   -location parent
 
 use_interface_cell clamp_low_gates -strategy clamp_low -domain PD_SW -lib_cells {sg13g2_and2_1}
+use_interface_cell clamp_low_dec_gates -strategy clamp_low_dec -domain PD_SW -lib_cells {sg13g2_and2_1}
 use_interface_cell clamp_high_gates -strategy clamp_high -domain PD_SW -lib_cells {sg13g2_or2_1}
 
 # Inputs of u_core come from always-on logic and need no clamp. No level
