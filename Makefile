@@ -132,8 +132,9 @@ core-timing:
 top-timing:
 	$(call orfs,fec_top,run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl)
 
-# Flat timing of both levels (design review R4), one sta session a corner:
-# slow for setup, fast for hold. Each level's netlist comes from its database
+# Flat timing of both levels (design review R4), one sta session a corner
+# and check: setup and hold at slow, hold at fast, as sign-off times each
+# level. Each level's netlist comes from its database
 # at FLAT_STAGE. Placed levels get their placement estimate as parasitics and
 # ideal clocks; later stages take sign-off's extraction and propagate the
 # clocks. The slack limit allows 5% of the period at placement: pass
@@ -147,50 +148,64 @@ flat_placed = $(filter 3_%,$(FLAT_STAGE))
 flat_export = FLAT_ODB=$(2) FLAT_PREFIX=$(FLAT_DIR)/$(1) \
 	$(if $(flat_placed),,FLAT_SPEF_FROM=build/signoff/$(call signoff_name,$(1))/parasitics) \
 	openroad -exit -no_init -threads $(NUM_CORES) flow/fec_top/flat_export.tcl > $(FLAT_DIR)/export_$(1).log
-flat_sta = FLAT_CORNER=$(1) FLAT_DIR=$(or $(4),$(FLAT_DIR)) FLAT_REPORT=$(2) FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) \
-	FLAT_PROPAGATED=$(if $(flat_placed),0,1) FLAT_EXTRA=$(3) \
+flat_sta = FLAT_CORNER=$(1) FLAT_CHECK=$(2) FLAT_DIR=$(or $(5),$(FLAT_DIR)) FLAT_REPORT=$(3) FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) \
+	FLAT_PROPAGATED=$(if $(flat_placed),0,1) FLAT_EXTRA=$(4) \
 	sta -no_splash -exit -threads $(NUM_CORES) scripts/flat_timing.tcl
+FLAT_SESSIONS := slow_setup slow_hold fast_hold
 
 flat-inputs:
 	mkdir -p $(FLAT_DIR)
 	$(call flat_export,fec_top,$(FLAT_TOP_ODB))
 	$(call flat_export,fec_core,$(FLAT_CORE_ODB))
 
+# every session runs, and the target fails after them if any failed
 flat-timing: flat-inputs
-	$(call flat_sta,slow,$(FLAT_DIR)/slow.rpt,) 2>&1 | tee $(FLAT_DIR)/slow.log
-	$(call flat_sta,fast,$(FLAT_DIR)/fast.rpt,) 2>&1 | tee $(FLAT_DIR)/fast.log
-	$(PYTHON) scripts/flat_warnings.py $(FLAT_DIR)/slow.log
-	$(PYTHON) scripts/flat_warnings.py $(FLAT_DIR)/fast.log
+	status=0; for session in $(FLAT_SESSIONS); do \
+		corner=$${session%_*}; check=$${session#*_}; \
+		$(call flat_sta,$$corner,$$check,$(FLAT_DIR)/$$session.rpt,) 2>&1 | tee $(FLAT_DIR)/$$session.log || status=1; \
+		$(PYTHON) scripts/flat_warnings.py $(FLAT_DIR)/$$session.log || status=1; \
+	done; exit $$status
 
 # The flat timing check must fail on a boundary buffer forced 5 ns slow, on a
-# missing partition SPEF, on a warning of a kind it does not expect and on a
-# partition output over the partition's side of its hold budget, each for its
-# own reason
+# missing partition SPEF, on a warning of a kind it does not expect, on a
+# partition output over the partition's side of its hold budget, and on a
+# top's side over its hold budget at the slow corner alone, each for its own
+# reason. The last case runs in all three sessions and must pass the other two.
 FLAT_BAD := tests/cases/flat_timing_bad
 flat-timing-bad: flat-inputs
 	@mkdir -p $(FLAT_DIR)/bad
-	@$(call flat_sta,slow,$(FLAT_DIR)/bad/boundary_delay.rpt,$(FLAT_BAD)/boundary_delay.tcl) > $(FLAT_DIR)/bad/boundary_delay.log 2>&1; \
+	@$(call flat_sta,slow,setup,$(FLAT_DIR)/bad/boundary_delay.rpt,$(FLAT_BAD)/boundary_delay.tcl) > $(FLAT_DIR)/bad/boundary_delay.log 2>&1; \
 	status=$$?; grep "FLAT TIMING" $(FLAT_DIR)/bad/boundary_delay.log; \
 	if [ $$status -eq 0 ]; then echo "flat_timing.tcl passed a boundary buffer forced slow"; exit 1; fi; \
 	grep -q "worst slack .* is below the limit" $(FLAT_DIR)/bad/boundary_delay.log || { echo "not caught: slow boundary buffer"; exit 1; }; \
 	grep -q "boundary paths use more than their side of the budget" $(FLAT_DIR)/bad/boundary_delay.log || { echo "not caught: boundary budget"; exit 1; }
 	@rm -rf $(FLAT_DIR)/bad/missing_spef && mkdir -p $(FLAT_DIR)/bad/missing_spef
 	@for file in fec_top.v fec_core.v fec_top_slow.spef; do ln -s $(CURDIR)/$(FLAT_DIR)/$$file $(FLAT_DIR)/bad/missing_spef/; done
-	@$(call flat_sta,slow,$(FLAT_DIR)/bad/missing_spef.rpt,,$(FLAT_DIR)/bad/missing_spef) > $(FLAT_DIR)/bad/missing_spef.log 2>&1; \
+	@$(call flat_sta,slow,setup,$(FLAT_DIR)/bad/missing_spef.rpt,,$(FLAT_DIR)/bad/missing_spef) > $(FLAT_DIR)/bad/missing_spef.log 2>&1; \
 	status=$$?; grep "FLAT TIMING" $(FLAT_DIR)/bad/missing_spef.log; \
 	if [ $$status -eq 0 ]; then echo "flat_timing.tcl passed without the partition's SPEF"; exit 1; fi; \
 	grep -q "missing input .*fec_core_slow.spef" $(FLAT_DIR)/bad/missing_spef.log || { echo "not caught: missing SPEF"; exit 1; }
-	@$(call flat_sta,slow,$(FLAT_DIR)/bad/stray_warning.rpt,$(FLAT_BAD)/stray_warning.tcl) > $(FLAT_DIR)/bad/stray_warning.log 2>&1; \
+	@$(call flat_sta,slow,setup,$(FLAT_DIR)/bad/stray_warning.rpt,$(FLAT_BAD)/stray_warning.tcl) > $(FLAT_DIR)/bad/stray_warning.log 2>&1; \
 	$(PYTHON) scripts/flat_warnings.py $(FLAT_DIR)/bad/stray_warning.log > $(FLAT_DIR)/bad/stray_warning.check; \
 	status=$$?; tail -n 1 $(FLAT_DIR)/bad/stray_warning.check; \
 	if [ $$status -eq 0 ]; then echo "flat_warnings.py passed a warning of an unexpected kind"; exit 1; fi; \
 	grep -q "unexpected warning: .*not found" $(FLAT_DIR)/bad/stray_warning.check || { echo "not caught: stray warning"; exit 1; }
-	@$(call flat_sta,fast,$(FLAT_DIR)/bad/fast_output.rpt,$(FLAT_BAD)/fast_output.tcl) > $(FLAT_DIR)/bad/fast_output.log 2>&1; \
+	@$(call flat_sta,fast,hold,$(FLAT_DIR)/bad/fast_output.rpt,$(FLAT_BAD)/fast_output.tcl) > $(FLAT_DIR)/bad/fast_output.log 2>&1; \
 	status=$$?; grep "FLAT TIMING" $(FLAT_DIR)/bad/fast_output.log; \
 	if [ $$status -eq 0 ]; then echo "flat_timing.tcl passed a partition output over its hold-side budget"; exit 1; fi; \
 	awk '$$1 == "ts_tuser" && $$6 < 0 { found = 1 } END { exit !found }' $(FLAT_DIR)/bad/fast_output.rpt || { echo "not caught: ts_tuser hold-side budget"; exit 1; }; \
 	grep -q "boundary paths use more than their side of the budget" $(FLAT_DIR)/bad/fast_output.log || { echo "not caught: hold-side budget"; exit 1; }
-	@echo "flat timing failed the four bad cases for their planted faults"
+	@for session in slow_setup fast_hold slow_hold; do \
+		corner=$${session%_*}; check=$${session#*_}; \
+		$(call flat_sta,$$corner,$$check,$(FLAT_DIR)/bad/slow_hold_$$session.rpt,$(FLAT_BAD)/slow_hold.tcl) \
+			> $(FLAT_DIR)/bad/slow_hold_$$session.log 2>&1; \
+		status=$$?; grep "FLAT TIMING" $(FLAT_DIR)/bad/slow_hold_$$session.log; \
+		if [ $$session != slow_hold ] && [ $$status -ne 0 ]; then echo "the slow-hold case failed at $$session as well"; exit 1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "flat_timing.tcl passed a top side over its hold budget at the slow corner"; exit 1; fi; \
+	awk '$$1 == "bist_fail[5]" && $$5 < 0 { found = 1 } END { exit !found }' $(FLAT_DIR)/bad/slow_hold_slow_hold.rpt || { echo "not caught: bist_fail[5] top side at slow hold"; exit 1; }; \
+	grep -q "boundary paths use more than their side of the budget" $(FLAT_DIR)/bad/slow_hold_slow_hold.log || { echo "not caught: slow hold budget"; exit 1; }
+	@echo "flat timing failed the five bad cases for their planted faults, the slow-hold case at slow hold only"
 
 # The ECO stage on the routed partition, timed with sign-off's extraction of
 # it: targets found by class, fixed, rerouted and checked again on its own

@@ -462,7 +462,9 @@ with a two-stage synchronizer whose reset value is 1. The library has no
 isolation cells, so every output of ``fec_core`` passes through a clamp built
 from one standard AND or OR gate (``clamp_lo``, ``clamp_hi``, dont_touch) in the
 strip, enabled by ``pwr_seq``. Clamped values: every output 0, except
-``out_idle``, which clamps to 1.
+``out_idle``, which clamps to 1. The ten clamps of ``dec_*`` take a copy of
+the enable of their own (``dec_clamp_n``), and the UPF gives each enable net
+an isolation strategy of its own.
 
 Sequencer states
 ----------------
@@ -901,8 +903,10 @@ registers to 0.2 ns of its mean. In run 019 every pin kept time on both
 sides of its minimum at the fast corner, at least 0.199 ns on the top's side
 and 0.046 ns on the partition's.
 
-The flat timing check splits a setup budget from the partition's mean latest
-clock arrival and a hold budget from its mean earliest arrival. The timer
+The flat timing check times setup and hold at the slow corner and hold at
+the fast corner, as sign-off times each level, in one session each. It
+splits a setup budget from the partition's mean latest clock arrival and a
+hold budget from its mean earliest arrival. The timer
 takes the partition's reference register at its latest arrival in a setup
 check and at its earliest in a hold check, so this is where the partition's
 own sign-off puts the handover. Counted from the latest arrival, a hold

@@ -1,8 +1,13 @@
-# Flat timing of fec_top with u_core as its netlist, one corner a session
+# Flat timing of fec_top with u_core as its netlist, one corner and check a session
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set corner $::env(FLAT_CORNER)
-set check [dict get {slow max fast min} $corner]
+set side [expr {[info exists ::env(FLAT_CHECK)] ? $::env(FLAT_CHECK) : ""}]
+if {$side ni {setup hold}} {
+  puts "FLAT TIMING FAIL ($corner): FLAT_CHECK is '$side', not setup or hold"
+  exit 1
+}
+set check [dict get {setup max hold min} $side]
 set flat_dir $::env(FLAT_DIR)
 set report $::env(FLAT_REPORT)
 set slack_limit $::env(FLAT_SLACK_LIMIT)
@@ -26,7 +31,7 @@ proc section {title} {
 
 file mkdir [file dirname $report]
 close [open $report w]
-note "flat timing of fec_top with u_core as a netlist, $corner corner, [expr {$check eq "max" ? "setup" : "hold"}]"
+note "flat timing of fec_top with u_core as a netlist, $corner corner, $side"
 note "inputs from $flat_dir, clocks [expr {$propagated ? "propagated" : "ideal"}], slack limit $slack_limit ns"
 
 # inputs: a missing one stops the run here
@@ -48,7 +53,7 @@ foreach input $inputs {
   }
 }
 if {[llength $failures]} {
-  puts "FLAT TIMING FAIL: [join $failures {; }]"
+  puts "FLAT TIMING FAIL ($corner, $side): [join $failures {; }]"
   exit 1
 }
 
@@ -143,8 +148,7 @@ foreach path_end [find_timing_paths -path_delay $check -slack_max 0 -group_path_
   lappend failing [get_full_name [get_property $path_end endpoint]]
 }
 set failing [lsort -unique $failing]
-note [format "%s  WNS %.3f ns  TNS %.3f ns  failing endpoints %d" \
-  [expr {$check eq "max" ? "setup" : "hold"}] $worst $total [llength $failing]]
+note [format "%s  WNS %.3f ns  TNS %.3f ns  failing endpoints %d" $side $worst $total [llength $failing]]
 if {$worst > 1e6} {
   fail "no constrained path"
 } elseif {$worst < $slack_limit} {
@@ -266,7 +270,7 @@ interp eval $reader [read $channel]
 close $channel
 set budgets [dict create delays [interp eval $reader {set delays}]]
 set period [interp eval $reader {set period}]
-set uncertainty [dict get [interp eval $reader {set uncertainty}] [expr {$check eq "max" ? "setup" : "hold"}]]
+set uncertainty [dict get [interp eval $reader {set uncertainty}] $side]
 interp delete $reader
 if {$partition_mean eq "" || $split_mean eq ""} {
   fail "no clock arrival at the partition's registers"
@@ -429,10 +433,10 @@ if {$strip_mean eq "" || ![llength $arrivals]} {
 # verdict
 section "verdict"
 if {[llength $failures]} {
-  note "FLAT TIMING FAIL ($corner): [join $failures {; }]"
-  puts "FLAT TIMING FAIL ($corner): [join $failures {; }]"
+  note "FLAT TIMING FAIL ($corner, $side): [join $failures {; }]"
+  puts "FLAT TIMING FAIL ($corner, $side): [join $failures {; }]"
   puts "report: $report"
   exit 1
 }
-note [format "FLAT TIMING PASS (%s): worst %s slack %.3f ns" $corner [expr {$check eq "max" ? "setup" : "hold"}] $worst]
-puts [format "FLAT TIMING PASS (%s): worst %s slack %.3f ns, report %s" $corner [expr {$check eq "max" ? "setup" : "hold"}] $worst $report]
+note [format "FLAT TIMING PASS (%s, %s): worst %s slack %.3f ns" $corner $side $side $worst]
+puts [format "FLAT TIMING PASS (%s, %s): worst %s slack %.3f ns, report %s" $corner $side $side $worst $report]

@@ -114,8 +114,8 @@ def column(build, count_file, configs, ir_log=None):
         if level == "fec_core" and count_file:
             for key, value in counts(count_file).items():
                 rows[f"{key}, fec_core final"] = f"{value:,}"
-    for corner, check in (("slow", "setup"), ("fast", "hold")):
-        verdict = step_line(build, "signoff-flat", rf"^(FLAT TIMING (?:PASS|FAIL) \({corner}\).*)$")
+    for corner, check in (("slow", "setup"), ("slow", "hold"), ("fast", "hold")):
+        verdict = step_line(build, "signoff-flat", rf"^(FLAT TIMING (?:PASS|FAIL) \({corner}, {check}\).*)$")
         slack = re.search(rf"worst {check} slack (-?[\d.]+) ns", verdict)
         rows[f"flat {check}, {corner} (ns)"] = f"{float(slack.group(1)):+.3f}" if slack else verdict
     if ir_log:
