@@ -266,33 +266,51 @@ register bank stay in use.
 
 The chip must balance its clocks in two places:
 
-- ``clk`` and ``aclk`` must rise together at the block's two clock pins. The
-  block's constraints start both clocks at their pins at time zero, and the
-  difference between the two internal trees is covered by the block's own
-  sign-off.
+- ``clk`` and ``aclk`` must rise together at the block's two clock pins,
+  within the skew in the table below. The block's constraints start both
+  clocks at their pins at time zero, and the difference between the two
+  internal trees is covered by the block's own sign-off.
 - Each interface's registers on the chip side must be clocked at the block's
   mean register arrival, not at its clock pin, because the port budgets
   count from that arrival (Port budgets, below).
 
-From release 1.1 the partition's registers and the strip's registers share
-one mean arrival. The partition's clock gate takes ``clk`` ahead of the
-strip's tree, and both of the strip's trees carry a chain of
-``sg13g2_buf_8`` at their roots for the partition's insertion delay, about
-1 ns at the slow corner. The block's mean arrivals below, from run 013 and
-release 1.0, will grow by about that much, and ``aclk``'s will meet
-``clk``'s.
-
-The block's mean clock arrival at its registers in run 013 was as follows.
+The partition's registers and the strip's registers share one mean arrival.
+The partition's clock gate takes ``clk`` ahead of the strip's tree, and both
+of the strip's trees carry a chain of ``sg13g2_buf_8`` at their roots for
+the partition's insertion delay. The block's mean clock arrival at its
+registers in release 1.3 (run 028, functional mode, with sign-off's
+extraction; standby's differ by at most 0.005 ns) is as follows.
 
 =========  ===========  ===========  ===========
 clock      slow         typical      fast
 =========  ===========  ===========  ===========
-``clk``    1.221 ns     0.781 ns     0.540 ns
-``aclk``   0.581 ns     0.372 ns     0.257 ns
+``clk``    2.154 ns     1.368 ns     0.947 ns
+``aclk``   2.136 ns     1.353 ns     0.941 ns
 =========  ===========  ===========  ===========
 
-Sign-off holds every port register within 0.5 ns of that mean. Run 013 gave
-0.158 ns for ``clk`` and 0.011 ns for ``aclk`` at the slow corner.
+Sign-off holds every port register within 0.5 ns of that mean.
+
+The crossings between ``clk`` and ``aclk`` have no synchronizers, so a skew
+between the two clock pins moves every path between the clocks. With
+``aclk`` late, the paths from ``aclk`` to ``clk`` lose setup slack and those
+from ``clk`` to ``aclk`` lose hold slack, and with ``aclk`` early the
+reverse. The skew that the chip may leave at the pins is the smaller of the
+two slacks that it eats, from release 1.3's worst paths between the clocks
+in the functional and standby modes (run 028), rounded down to 10 ps:
+
+=========  ======================  =======================  ==================================================
+corner     ``aclk`` after ``clk``  ``aclk`` before ``clk``  limiting hold paths (slack)
+=========  ======================  =======================  ==================================================
+slow       0.50 ns                 0.29 ns                  ``u_status/irq`` to ``irq`` (0.503 ns),
+                                                            ``u_regs/irq_clear`` to ``u_status`` (0.290 ns)
+typical    0.29 ns                 0.15 ns                  the same two (0.298 and 0.151 ns)
+fast       0.17 ns                 0.07 ns                  the same two (0.174 and 0.075 ns)
+=========  ======================  =======================  ==================================================
+
+The setup slacks on these paths are over 5 ns at every corner and do not
+limit. With ``aclk`` more than 0.07 ns ahead of ``clk`` at the fast corner,
+a W1C of IRQ_STATUS, a CLEAR or a BIST_START strobe into its edge detector
+in the ``clk`` domain can be lost.
 
 Port budgets
 ============
@@ -432,12 +450,14 @@ constraints allow the fall one ``clk`` period from the pin to the rail-good
 synchronizer. It passes the synchronizer's two stages, and the sequencer sets
 the clamps on the next edge. The clamps therefore close on the third ``clk``
 edge after the fall reaches the synchronizer, which is no later than the fourth
-``clk`` edge after the fall at the pin, at most 34.8 ns after it at 115 MHz. The
-clamped values reach the ``dec_*`` pins about 2 ns after that edge at the slow
-corner (1.97 ns from the sequencer's register in run 027). Until then ``dec_*``
-and the strip's status, stream and BIST registers follow the partition's
-outputs, for up to about 37 ns after the fall. The board must therefore lower
-``pwr_rail_good`` at least 40 ns before VDD_SW leaves its operating range.
+``clk`` edge after the fall at the pin, at most 34.8 ns after it at 115 MHz.
+The last clamp output settles 4.35 ns after that edge at the ``clk`` pin at
+the slow corner (``g_clamp[24]``, clock insertion and the enable's buffer
+tree included, run 028), so every output of the partition is clamped at most
+39.2 ns after the fall at the pin. Until then ``dec_*`` and the strip's
+status, stream and BIST registers follow the partition's outputs. The board
+must therefore lower ``pwr_rail_good`` at least 40 ns before VDD_SW leaves
+its operating range.
 
 On the edge that sets the clamps the partition is also stopped and reset,
 ``pwr_switch_en`` drops, RAIL_FAULT is set and the sequencer returns to OFF.
