@@ -80,4 +80,8 @@ run    what                                  stage         setup WNS    setup TN
        ECO kept clear of clk and aclk;       sign-off                                sign-off                   levels,     +0.075 ns (1.2: +0.076);
        every step passed; make release       partition                               partition                  extra       no base layer changed
        PASS at e3fcb68                                                                                          rules
+028    make signoff at a3d5cc0, new          GDS           +0.732 ns    0            +0.054 ns      0           0, both     as run 027; views, flat
+       machine; every step passed;           sign-off                                sign-off                   levels,     rerun at 4310349: flat
+       UPF and flat check fixed;             partition                               partition                  extra       hold +0.168 (slow) and
+       make release at ec576c1                                                                                  rules       +0.058 (fast)
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
