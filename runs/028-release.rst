@@ -172,3 +172,9 @@ What stays open
   changes touch (views, their read-back and twin, flat timing and its twin,
   and both levels' release runs) ran at those commits on this run's
   databases.
+
+Continuous integration
+======================
+
+``.ci/run`` with an empty HOME in a fresh clone of commit 128de25 passed in
+13 minutes 22 seconds.
