@@ -212,8 +212,9 @@ that sets BIST_START stops intake the same way. Owed decisions still leave.
 
 The packet in transfer, if any, is the one that the output has begun before the
 edge on which intake stops, and it is finished through TLAST. Its first beat
-reaches ``m_axis`` at most six ``clk`` cycles after that edge, later only if
-TREADY is low in between. No other packet starts. Everything else held in the
+is sampled on ``m_axis`` no later than the seventh ``clk`` edge after that edge
+(TVALID rises on the sixth at the latest), later only if TREADY is low in
+between. No other packet starts. Everything else held in the
 datapath (bytes in the deinterleavers, codewords waiting or being decoded) is
 discarded.
 
