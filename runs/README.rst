@@ -84,4 +84,9 @@ run    what                                  stage         setup WNS    setup TN
        machine; every step passed;           sign-off                                sign-off                   levels,     rerun at 4310349: flat
        UPF and flat check fixed;             partition                               partition                  extra       hold +0.168 (slow) and
        make release at ec576c1                                                                                  rules       +0.058 (fast)
+029    make signoff at 4fc8141; every        GDS           +0.732 ns    0            +0.054 ns      0           0, both     as run 027; flat hold
+       step passed, UPF, views               sign-off                                sign-off                   levels,     +0.168 (slow) and
+       read-back and flat check              partition                               partition                  extra       +0.058 (fast)
+       inside one run; release                                                                                  rules
+       passed
 =====  ====================================  ============  ===========  ===========  =============  ==========  ==========  ===============================
